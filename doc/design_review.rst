@@ -1,0 +1,184 @@
+=============
+Design review
+=============
+
+The architecture was reviewed before design work, from the requirements and
+the architecture alone. Each finding below came with a case that fails, and
+the architecture was changed for each. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Under the first slope bound of 1/2 row per channel, an entry with
+       offset 8 rows and slope 0.2 passed the check, but z overflowed its 24
+       bits at channel 120 and the rest of the plane read row 0 instead of
+       row 15. A spacing of 0.5 row with slope 0.07 broke plane 31 the same
+       way.
+     - high
+     - Slope bound of 1/16 row per channel at channels 0 and 255, and planes
+       0 and 31 within 16 rows, so z moves under 16 rows and cannot wrap.
+       The add stays 24 bits.
+     - ``+test=plane_bounds`` (each bound corner and one step past it) and
+       the model's unit test that z stays in range at every bound corner
+   * - 2
+     - When a group spans two rows in one bank (rows k and k+2), the two reads
+       come in successive cycles and a single capture register lost the first
+       before the lanes used it.
+     - high
+     - A pair of group hold registers behind each bank's capture register,
+       used alternately by successive groups. The latency count includes the
+       group's second read.
+     - ``+test=sustained`` (slope at the bound, so that a row crossing falls
+       in about one group in five), checked sample by sample against the
+       model
+   * - 3
+     - The rebinner's clock gate followed input valid. A packet pair or a gap
+       after a view's last word left that word inside the rebinner, and the
+       first plane sample came late. The lanes and the shadow registers had
+       the same fault.
+     - high
+     - A gate's enable is the OR of the valid bits behind it, the reset and
+       any event that loads its registers. Valid bits, counters and
+       pointers are on the ungated clock.
+     - ``+test=idle_gaps`` (a ring pair and a 20-cycle gap after a view's
+       last word, and a last view followed by idle input), latency unchanged
+   * - 4
+     - A synchronous reset during an input gap did not reach the rebinner's
+       gated flops, so stale valid bits and a channel count survived into the
+       next view. After scan shift, gated flops kept shifted values and
+       ``bp_valid`` was unknown in four-state simulation.
+     - high
+     - The reset opens all gates, control state is on the ungated clock, and
+       the minimum reset is the pipeline depth plus one cycle.
+     - ``+test=reset`` (minimum-length resets in mid-view, in an input gap and
+       in mid-output, each followed by a word in the first accepted cycle)
+       and the four-state reset check in Icarus
+   * - 5
+     - A view's reads fill its 4,096 cycles with no spare one. One lost
+       cycle per plane switch made a view 4,128 cycles, the latency grew by
+       32 cycles per view, and view n+2's writes met view n's reads.
+     - high
+     - The next plane's start values and the next view's entry are preloaded,
+       and the recurrence registers load them in the cycle after a plane's
+       last group.
+     - ``+test=sustained`` (``view_cycles`` is 4,096 and ``latency_cycles``
+       equal for all views), with the view buffer's read and write assertion
+       on
+   * - 6
+     - One set of per-scan registers switched at the input view boundary
+       while the lanes still read the previous view, so a change of plane
+       spacing mixed two settings in one view.
+     - medium
+     - The plane spacing travels in the ring entry. Only the rebinner's
+       registers are per-scan, shadowed and switched at word 0 of a view.
+     - ``+test=weight_change`` (rebinner weights and spacing changed in
+       mid-view and just before word 0, next two views checked)
+   * - 7
+     - The ring macros are single-port. A commit and the read of the next
+       entry could fall in one cycle, and one access was lost.
+     - medium
+     - The next entry is prefetched into a register. A commit has priority and
+       the read waits one cycle.
+     - ``+test=ring_timing`` (commits at each cycle offset around a view's
+       last word)
+   * - 8
+     - The two halves of an entry were decided separately. With the ring
+       full, the first packet was dropped and the second committed a stale
+       offset. A first half that broke the slope bound was written before the
+       second half's check.
+     - medium
+     - ``RING_A`` waits in a staging register, and ``RING_B`` decides full and
+       bounds once and writes both macros in one cycle. A broken pair commits
+       a placeholder.
+     - ``+test=ring_errors`` (full ring, lone ``RING_B``, repeated ``RING_A``,
+       bound broken in the ``RING_A`` half)
+   * - 9
+     - Emptiness was judged when a view's input started. An entry committed
+       during the view then served the next view, or an empty take wrapped
+       the count to 511 and all later commits were dropped as full.
+     - medium
+     - Emptiness is judged at the take. An empty ring suppresses the view,
+       flags it and raises the deficit so that the late entry is discarded.
+       The count never wraps.
+     - ``+test=ring_starve`` (one view starved, its entry late, later views
+       checked for their entries)
+   * - 10
+     - At the top clamp, k = 15 asked for row 16, whose address 512 + g wraps
+       to row 0 on the 9-bit ``A_ADDR``.
+     - medium
+     - At k = 15 row 15 is used alone with weight 0, and no read is issued for
+       row 16.
+     - ``+test=plane_bounds`` (planes clamped at row 0 and at row 15)
+   * - 11
+     - The macros ask 0.85 to 1.02 ns of hold on ``A_ADDR`` and about 1.0 to
+       1.1 ns on ``A_DIN`` at the slow corner. With the macro clock balanced,
+       write inputs and counter-derived address bits missed hold by 0.5 to
+       0.75 ns, and a delay cell on the loop would cost it 0.7 ns.
+     - medium
+     - Hold is repaired ahead of each macro's address multiplexer (write
+       data, write address, counter bits), never between the recurrence and
+       ``A_ADDR``.
+     - Full sign-off run, hold at every corner, and a timing report excerpt
+       in the run record showing no delay cell on the loop path
+   * - 12
+     - The two columns' address pins are 824 um apart. A central recurrence
+       reached the far column over about 560 um, and ``A_ADDR`` setup at that
+       slew was worse than planned.
+     - medium
+     - One read scheduler per column, beside its address pins. Only the
+       active one runs.
+     - Routed timing at the slow corner, with the loop's worst path in the
+       run record
+
+A second review of the architecture
+===================================
+
+A second reading of the architecture found four cases in the handling of
+ring entries and brackets. Each is settled in the interface specification and
+in the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Case
+     - How the design settles it
+     - Test
+   * - After a ``SYNC``, the discarded view took no entry, so with entries
+       committed ahead each later view used the entry of the view before it.
+     - ``SYNC`` carries a drop count N. N entries are discarded after those of
+       every view completed before the ``SYNC`` and before the next view's
+       entry. The fetch unit sends N = 0 when it resends the view.
+     - ``+test=sync_drop`` (partial view with N = 1, resent view with N = 0,
+       ``SYNC`` at a view boundary)
+   * - The fetch unit chose brackets by its arithmetic while the block
+       made the weight from its wrapping fraction. Near a wrap the two could
+       disagree and give the neighbouring channel's sample.
+     - The fetch unit must pick brackets from the integer part of the same
+       recurrences, at unbounded width, with the same register values.
+     - ``+test=brackets`` (brackets generated that way, with fraction wraps up
+       and down in both the channel and the view recurrence)
+   * - An entry committed a cycle before its view's take was not yet
+       prefetched. The view was suppressed and the deficit rose, so the entry
+       served the next view and the next view's entry was dropped.
+     - The deficit acts on the head of the ring. An entry committed but not
+       prefetched at the take belongs to the suppressed view and is
+       discarded. The latest ``RING_B`` cycle that still serves a view is
+       stated.
+     - ``+test=ring_timing`` (``RING_B`` at each cycle around the latest one)
+   * - A broken pair was dropped without a trace in the ring, so the next
+       view's entry cleared the deficit and all later views were suppressed,
+       or, with the ring filled ahead, each later view used the next view's
+       entry.
+     - Each broken pair commits a placeholder, which suppresses only its own
+       view. A ``RING_A`` that finds one staged commits the placeholder for
+       the old one and stages the new one.
+     - ``+test=ring_errors`` (lone ``RING_B`` and repeated ``RING_A``, with
+       the ring empty and filled ahead)

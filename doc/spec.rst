@@ -1,0 +1,689 @@
+========================
+Kaweah-RBN specification
+========================
+
+Design
+======
+
+Kaweah-RBN is the reconstruction front end for one quarter of the detector of
+a helical baggage-screening CT scanner. The detector has 16 rows of 1,024
+channels, and the chip carries four of these blocks, each owning 256 channels.
+The chip's view-fetch unit sends a view to the block as 4,096 data words in
+detector-row order, one word per cycle. Each word holds the four fan-beam
+samples (two views by two channels) that bracket one parallel-beam sample.
+
+The wedge rebinner interpolates each word to one parallel-beam sample. It
+works row by row, so the cone angle is kept. The view buffer collects the 16
+rows of 256 rebinned samples. While the next view fills the other half of the
+buffer, the tilted-plane lanes read the finished view back along 32 tilted
+planes and send 8,192 plane samples per view to the backprojector. Where each
+plane lies is given per view by an entry of the view-angle ring, which the
+fetch unit fills ahead of use with packets in the same input stream.
+
+The block has one clock (``clk``, 120 MHz) and one synchronous reset
+(``rst_n``). It accepts one view per 4,096 cycles, and the first plane sample
+of a view leaves a fixed number of cycles after the view's last input word. It
+is built flat as the level ``kaweah_rbn`` from about 31,000 cells and six SRAM
+macros on IHP SG13G2. The ports, packets, registers and flags are defined in
+the interface specification.
+
+Data flow
+---------
+
+::
+
+   west edge                                                          east edge
+
+   vf_* --> rbn_ingress --> rbn_config --> rbn_wedge --> rbn_view_buffer --> rbn_lane x LANES --> rbn_egress --> bp_*
+                               |                         4 x 512x64  ^  |
+                               | ring packets, take                  |  | read words
+                               v                                     |  v
+                           rbn_ring ------> rbn_plane_seq ---> rbn_read_sched A, B
+                           2 x 256x64      plane start values   row addresses
+
+A data word passes the input register in ``rbn_ingress`` and is tagged by
+``rbn_config`` with its row, channel and the ping-pong pair of its view. The
+rebinner turns it into one 16-bit sample, and the write gather in
+``rbn_view_buffer`` packs four samples (four channels of one row) into one
+64-bit macro word. When the view's last word is written, its pair becomes
+readable.
+
+A packet word is decoded in ``rbn_config``. Register packets load the
+rebinner's per-scan registers, and ring packets go to ``rbn_ring``, which
+commits one entry per view and keeps the oldest one prefetched in a register.
+When the last data word of a view is accepted, the view takes that entry. The
+plane sequencer turns it into start values for the plane recurrences, and the
+read scheduler of the view's column walks the 32 planes in groups of four
+channels, two cycles per group. The lanes interpolate between the two rows
+that each plane crosses at each channel, apply the redundancy weight and drive
+``bp_sample``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Contents
+   * - Ingress
+     - ``rbn_ingress``
+     - Input registers, the two-flop reset pipeline, split into data words
+       and packets
+   * - Configuration
+     - ``rbn_config``
+     - Packet decode, shadowed per-scan registers, word counter and tags,
+       ping-pong pair bit, ``take`` and ``sync``, error flags
+   * - Wedge rebinner
+     - ``rbn_wedge``
+     - Channel and view weight recurrences, channel and view interpolation
+   * - View buffer
+     - ``rbn_view_buffer``
+     - Four ``rbn_sram_512x64``, write gather, readable state of each pair,
+       read capture and group hold registers
+   * - View-angle ring
+     - ``rbn_ring``
+     - Two ``rbn_sram_256x64``, staging register, bound check, pointers and
+       count, prefetch register, deficit counter
+   * - Plane sequencer
+     - ``rbn_plane_seq``
+     - Plane and group counters, plane start values and their preload
+   * - Read scheduler
+     - ``rbn_read_sched`` (one per column)
+     - Four row-position recurrences, clamp and row-crossing test, bank
+       address select
+   * - Lane
+     - ``rbn_lane`` (``LANES`` of them)
+     - Channel select, row interpolation, redundancy weight
+   * - Egress
+     - ``rbn_egress``
+     - Output registers
+   * - Wrappers
+     - ``rbn_sram_512x64``, ``rbn_sram_256x64``, ``rbn_clock_gate``
+     - Kit macros ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
+       ``RM_IHPSG13_1P_256x64_c2_bm_bist`` with BIST pins tied off,
+       ``A_DLY`` tied to 1, ``A_BM`` all ones and ``A_MEN`` held low while
+       ``scan_en`` is high. The clock gate is ``sg13g2_slgcp_1``.
+
+The parameter ``LANES`` (2 or 4, default 4) sets the number of lanes. It is
+chosen once, at the first synthesis, to come nearest the planned 31,000 cells,
+and the same value is used by the RTL, the bench and the flow.
+
+Wedge rebinner
+==============
+
+Six 24-bit per-scan registers steer the rebinner (``CHAN_START``,
+``CHAN_STEP``, ``CHAN_ACCEL`` for the channel weight, and ``VIEW_START``,
+``VIEW_STEP``, ``VIEW_ACCEL`` for the view weight). For each row, two
+accumulators restart at channel 0 and run the same second-order recurrence,
+modulo 2^24::
+
+   acc(0) = START            acc(c+1) = acc(c) + d(c)
+   d(0)   = STEP             d(c+1)   = d(c) + ACCEL
+
+``STEP`` and ``ACCEL`` are two's complement and ``START`` is an unsigned
+fraction. The weights are the top 12 bits of the accumulators, truncated
+(``wc(c) = chan_acc(c)[23:12]`` and ``wv(c) = view_acc(c)[23:12]``, both
+U0.12). Because the recurrences restart at every row, all 16 rows of a view
+use the same weights at a given channel.
+
+The accumulator is only the fraction of the fetch unit's position. The fetch
+unit picks the bracketing channels and views from the integer part of the same
+recurrence run at unbounded width, so the weight and the bracket always agree,
+also where the fraction wraps. The rule and an example are given in the
+interface specification under data words.
+
+Interpolation runs in two stages. Stage 1 interpolates across channel for each
+of the two views (j = 0, 1), and stage 2 across view::
+
+   p_j = s(vj,c0)*4096 + wc*(s(vj,c1) - s(vj,c0))     signed, 29 bits
+   a_j = sat16((p_j + 2048) >> 12)
+
+   q   = a_0*4096 + wv*(a_1 - a_0)
+   r   = sat16((q + 2048) >> 12)
+
+   sat16(x) = min(max(x, 0), 65535)
+
+Products keep their full width and each stage rounds half up. Both stages are
+convex combinations of 16-bit samples, so ``sat16`` never acts. The RTL keeps
+the saturation as the requirement asks, and its branch has a coverage
+exclusion that gives this reason.
+
+The per-scan registers are shadowed. A ``REG_WRITE`` packet writes the written
+copy, and the active copy loads from it when word 0 of a view is accepted.
+Word 0 already uses the new values, and no view mixes two settings.
+
+View buffer
+===========
+
+Organisation
+------------
+
+The view buffer has four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, named by
+pair and parity.
+
+=================  ==============  =====================
+Instance           Pair (column)   Parity (rows)
+=================  ==============  =====================
+``u_sram_a_even``  A (west)        even (north row)
+``u_sram_a_odd``   A (west)        odd (south row)
+``u_sram_b_even``  B (east)        even (north row)
+``u_sram_b_odd``   B (east)        odd (south row)
+=================  ==============  =====================
+
+One macro holds the eight rows of one parity of one view, four channels per
+word. Row r and channel c sit at::
+
+   address = (r >> 1)*64 + (c >> 2)
+   bits    = [16*(c mod 4) + 15 : 16*(c mod 4)]
+
+For example, row 5, channel 130 is in the odd macro at address 2*64 + 32 = 160,
+bits [47:32]. Only addresses 0 to 511 exist, and row 16 (address 512 + g) is
+not addressed.
+
+View n goes to pair n mod 2, where n counts the views completed since reset. A
+view discarded by a ``SYNC`` packet does not count, so the next view is
+written into the same pair. The rebinner gives one sample per data word, and
+the write gather collects four of them and writes one word with ``A_BM`` all
+ones. A write macro is therefore busy at most one cycle in four. A pair becomes
+readable when its view's last word is written.
+
+Ping-pong timing
+----------------
+
+Cycles are numbered. A register loads at the rising edge that ends a cycle,
+and a macro performs the access whose address and enables are on its pins
+during a cycle at the edge that ends it.
+
+Let W(n) be the cycle of the last write of view n (the group holding word
+4,095). The plane sequencer starts the reads in the next cycle, and a view's
+reads take exactly 4,096 cycles (2,048 groups of two cycles), so the reads of
+view n fall in cycles W(n) + 1 to W(n) + 4,096.
+
+The rebinner and the write gather have fixed delays, and a view is 4,096 data
+words with at most one word per cycle. The last words of two views are
+therefore at least 4,096 cycles apart, and W(n+1) >= W(n) + 4,096. The reads of
+view n+1 begin in cycle W(n+1) + 1 >= W(n) + 4,097, after the last read of view
+n. Reads of two views do not overlap, and with back-to-back input they follow
+each other without a gap.
+
+View n+2 is written into the same pair as view n. Its first write holds words
+0 to 3, and word 3 comes at least four cycles after the last word of view n+1,
+so that write is in a cycle at or after::
+
+   W(n+1) + 4 >= W(n) + 4,100
+
+The last read of view n is in cycle W(n) + 4,096, at least four cycles
+earlier. If the reads started L cycles after the last write instead of one,
+the margin would be 5 - L cycles, so the start must not move later by more
+than three cycles. The same bound holds for a view that follows a discarded
+partial view, because all of its words also come after the last word of view
+n+1. A reset stops the reads and clears the pair bit, so no read of an old view
+survives it.
+
+A write and a read therefore never meet on one macro, and no arbitration is
+built. ``rbn_view_buffer`` carries an assertion that no macro sees a read
+and a write in the same cycle.
+
+View-angle ring
+===============
+
+Entries
+-------
+
+The ring holds one entry per upcoming view in two
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros (``u_sram_ring_a``,
+``u_sram_ring_b``). An entry describes the view's 32 tilted planes by an
+offset O, a slope S, a curvature A, a plane spacing P and a redundancy weight
+W. Ring macro A holds {valid, S, O} (bit 48 valid, [47:24] S, [23:0] O), and
+ring macro B holds {P, W, A} ([47:28] P, [27:16] W, [15:0] A). The fields and
+their formats are listed in the interface specification.
+
+Plane p (0 to 31) lies at row position::
+
+   z_p(c) = O + p*P + S*c + A*c*(c-1)/2
+
+which is the one-channel recurrence z(c+1) = z(c) + d(c), d(c+1) = d(c) + A,
+starting at z(0) = O + p*P and d(0) = S. Positions are signed 24-bit values with
+18 fraction bits (Q6.18 rows, -32 to +32 rows).
+
+Bounds
+------
+
+Each committed entry is checked once against four inclusive bounds::
+
+   |S| <= 2^14        |S + 255*A| <= 2^14        |O| <= 2^22        |O + 31*P| <= 2^22
+
+In rows, the slope d(c) stays within 1/16 row per channel at channels 0 and
+255, and therefore at all channels between them, since d is linear in c. The
+start of each plane lies within 16 rows, because O + p*P is linear in p. Over
+a plane, z moves by at most 255 * 2^14 < 2^22, so::
+
+   |z_p(c)| < 2^22 + 2^22 = 2^23
+
+and the 24-bit position cannot wrap. Within a group of four channels, z moves
+by at most 3/16 row, so a group crosses at most one row boundary. An entry that
+breaks a bound is stored flat (O = S = A = P = 0 with its W kept) and flagged.
+
+Commit, prefetch and take
+-------------------------
+
+A ``RING_A`` packet waits in a staging register. The ``RING_B`` packet that
+follows decides the entry once (full ring, bounds) and writes both macros in
+the same cycle. A ``RING_B`` without a staged ``RING_A``, or a ``RING_A`` that
+finds one already staged, commits a placeholder (valid = 0) instead, so that
+each broken pair still takes one slot and suppresses only the view it
+belongs to. A commit, entry or placeholder, that finds 256 entries held is
+dropped.
+
+The ring has a write pointer, a read pointer (8 bits each) and a count (9
+bits). Whenever the prefetch register is empty and the macros hold an entry
+that has not been prefetched, the ring reads it. The macros are single-port, so
+a commit in the same cycle wins and the read waits one cycle. The entry at the
+head of the ring is the one in the prefetch register or, with the register
+empty, the oldest committed entry.
+
+When ``rbn_config`` accepts the last data word of a view it raises ``take``,
+and the view takes the head:
+
+* A valid entry in the prefetch register goes to ``rbn_plane_seq`` for this
+  view.
+* A placeholder in the prefetch register is discarded and the view is
+  suppressed.
+* With the prefetch register empty, the view is suppressed and the deficit
+  counter goes up by one.
+
+The deficit counter is at least 9 bits wide and saturates. While it is nonzero,
+the entry at the head of the ring is discarded (count and deficit both go down
+by one) instead of being kept. An entry committed before the take but not yet
+prefetched therefore belongs to the suppressed view and is discarded, and the
+next view gets its own entry. A ``SYNC`` packet adds its drop count to the
+deficit. Because ``take`` follows stream order, the dropped entries are the
+ones after those of the views completed before the ``SYNC``.
+
+A suppressed view is still written into the view buffer and still toggles the
+pair, but no read is issued for it and it gives no output.
+
+Read schedule
+=============
+
+Groups and cycles
+-----------------
+
+The output order is plane 0 to 31, and within a plane, channel 0 to 255. A
+group is the four channels 4g to 4g+3 (g = 0 to 63), whose samples of one row
+are one macro word. Each group takes two cycles, A and B, whatever ``LANES``
+is and whatever rows the group needs. A view thus takes 32 * 64 * 2 = 4,096
+cycles, and the schedule and the latency do not depend on the data. No cycle
+is lost at a plane or a view switch.
+
+Recurrences
+-----------
+
+Each column has an ``rbn_read_sched`` with four recurrences, one per
+channel j = 0 to 3 of the group. They step one group (four channels) per
+cycle A::
+
+   z(c+4) = z(c) + D(c)          D(c+4) = D(c) + 16*A
+
+This is the one-channel recurrence taken four steps. At the start of a plane,
+``rbn_plane_seq`` supplies::
+
+   z(j) = z_p(j)                  z_p(1) = z_p(0) + S
+                                  z_p(2) = z_p(0) + 2*S + A
+                                  z_p(3) = z_p(0) + 3*S + 3*A
+   D(j) = z(j+4) - z(j) = 4*S + (4j + 6)*A
+
+The sequencer forms S, 2S + A, 3S + 3A, the four D(j) and 16A once per view
+from the ring entry, and z_p(0) by adding P once per plane. It holds them in
+preload registers, and the recurrence registers load them in the cycle after a
+plane's last group. All sums are modulo 2^24. The bounds keep the true values
+within range, so the modular results are exact.
+
+Rows and banks
+--------------
+
+Each channel's position is clamped and split into a row and a weight::
+
+   zc = 0            if z < 0
+        15 * 2^18    if z >= 15 * 2^18
+        z            otherwise
+   k  = zc >> 18     (0 to 15)
+   f  = zc[17:6]     (12 bits, truncated)
+
+Channel j of the group uses rows k_j and k_j + 1 with weight f. At k_j = 15 it
+uses row 15 alone (f is then 0). With kmin the lowest k of the group, each
+k_j is kmin or kmin + 1, so the group needs rows kmin, kmin + 1 and sometimes
+kmin + 2. Rows kmin and kmin + 1 lie in opposite banks and are read in cycle A.
+Row kmin + 2 lies in the bank of kmin and is read in cycle B, when some channel
+has k_j = kmin + 1 and kmin + 2 <= 15. No read is issued for a row above 15.
+
+As an example, take a group at z = 3.90, 3.95, 4.00 and 4.05 rows. The rows are
+3, 3, 4 and 4, so kmin = 3. Cycle A reads row 3 from the odd bank and row 4
+from the even bank, and cycle B reads row 5 from the odd bank. Channels 0 and 1
+use rows 3 and 4, channels 2 and 3 use rows 4 and 5. The capture register of
+each bank feeds a pair of group hold registers, used alternately by successive
+groups, so that the next group's reads can land while this group is still
+being interpolated.
+
+The single-cycle loop
+---------------------
+
+The row-position recurrence is the one loop of the design that cannot be
+pipelined, because its result addresses the next read. In one cycle the path
+runs from the z register through the 24-bit add (z + D, or the preload at a
+plane switch), the clamp, floor and minimum (the row-crossing test) and the
+bank address select to the macro's ``A_ADDR``. The macro registers the address
+at the same edge at which z loads its new value. The cycle-B address comes
+from a register written at that edge.
+
+The loop has no multicycle path or other timing exception, and no hold repair
+cell is placed on it. Each scheduler is placed beside its column's address pins
+and drives only that column's two macros, so the loop does not cross between
+the columns. Only the scheduler of the column being read is clocked, since its
+registers are behind a clock gate.
+
+Lanes
+=====
+
+Lane i takes the channels c with c mod ``LANES`` = i. For each channel it
+selects the two row samples from the held words and computes::
+
+   x  = s_k*4096 + f*(s_(k+1) - s_k)
+   y1 = sat16((x + 2048) >> 12)
+   y2 = sat16((y1*W + 1024) >> 11)
+
+The row interpolation is convex and cannot saturate. W is U1.11 (2048 is 1.0,
+the largest value is 4095), so the weighted result can saturate at 65535. At
+k = 15 the weight f is 0 and y1 is s_15.
+
+With ``LANES`` = 4, the four channels of a group leave in one cycle and the
+next cycle is idle. With ``LANES`` = 2, channels 4g and 4g+1 leave in one cycle
+and 4g+2 and 4g+3 in the next. The output pattern is given in the interface
+specification.
+
+Throughput
+==========
+
+The scanner's peak is 26,000 views/s, and 10% is added for turnaround and
+packets. At one view per 4,096 cycles the clock must run at::
+
+   26,000 views/s * 1.1 * 4,096 cycles/view = 117.15 MHz  <=  120 MHz
+
+At 120 MHz the block takes up to 29,297 views/s, 2.4% above the need. A
+view occupies 4,096 input cycles plus one per packet, and the margin pays for
+the packets (one ring pair per view) and for the fetch unit's turnaround. The
+output side takes 4,096 cycles per view in all cases, so it keeps up with
+back-to-back input of any plane geometry within the bounds.
+
+Latency
+=======
+
+The latency is counted from the cycle in which a view's last data word is on
+``vf_*`` to the cycle in which that view's ``bp_valid`` and ``bp_first`` are on
+the outputs. It is fixed and at most 19 cycles. The first group of each view
+takes both read cycles, whatever its rows, so the count does not depend on the
+data. Clock gates follow the rule under clock gating, so a word left in the
+pipeline when the input pauses still moves on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Stage
+     - Module
+     - Cycles
+   * - Input register
+     - ``rbn_ingress``
+     - 1
+   * - Word tags and rebinner pipeline to the last sample
+     - ``rbn_config``, ``rbn_wedge``
+     - TBD
+   * - Write gather to the last macro write
+     - ``rbn_view_buffer``
+     - TBD
+   * - Last write to the first read (cycle A of plane 0, group 0)
+     - ``rbn_plane_seq``, ``rbn_read_sched``
+     - 1
+   * - Reads A and B of the first group to its last capture
+     - macros, ``rbn_view_buffer``
+     - 2
+   * - Group hold, channel select, row interpolation and weight
+     - ``rbn_view_buffer``, ``rbn_lane``
+     - TBD
+   * - Output register
+     - ``rbn_egress``
+     - 1
+   * - Total
+     -
+     - TBD
+
+Clocking
+========
+
+``clk`` is the only clock. It enters on the west edge and feeds one clock tree
+built within the kit's maximum fanout of 8. The macros' clock pins hang on the
+same tree as their capture registers, and a macro's clock must not arrive
+later than that of its capture registers, since the read path has little
+slack. An earlier macro clock would ease hold at the macro inputs but shorten
+the loop's cycle, so it is allowed only with the read and loop budgets below
+recomputed for it.
+
+Two modes are timed. In ``func`` the clock is 8.333 ns and ``scan_en`` is held
+at 0. In ``shift`` the clock is 40 ns (25 MHz) and ``scan_en`` is free.
+
+Clock gating
+------------
+
+Clock gates are ``rbn_clock_gate`` instances (``sg13g2_slgcp_1``, with
+``GATE`` as the enable and ``SCE`` driven by ``scan_en``). A gate's enable is
+the OR of:
+
+* the valid bits of all pipeline stages behind the gate,
+* the internal reset ``rst``,
+* any event that loads the gated registers (a ``REG_WRITE`` or word 0 of a
+  view for the per-scan registers, a take for the plane start values).
+
+Valid bits, counters, pointers and state machines are clocked by the ungated
+clock. A word left in a stage when the input pauses therefore still reaches the
+next stage, and a reset reaches all registers whatever the traffic. The gated
+groups are the rebinner datapath, the write gather, the recurrence registers of
+each column, the plane start values, the lane datapath and the per-scan
+registers.
+
+Reset
+=====
+
+``rst_n`` is sampled into a two-flop pipeline in ``rbn_ingress``, and the
+internal reset ``rst`` (active high) is its second stage. All registers are
+reset synchronously, including the gated ones, whose gates open on ``rst``.
+The macros' contents are kept. The minimum reset is three cycles (the pipeline
+depth plus one), and the ports ignore ``vf_valid`` until the reset has passed
+the pipeline. The behaviour seen at the ports is given in the interface
+specification.
+
+A reset clears the view in progress, the word counter, the pair bit, the
+readable state of both pairs, the read schedule, the ring's pointers, count,
+staging register, prefetch register and deficit, both copies of the per-scan
+registers and the error flags. There is one clock domain, so this reset is the
+only one.
+
+Scan
+====
+
+Every flop is on one of eight scan chains, stitched by placement, from
+``scan_in[7:0]`` to ``scan_out[7:0]``. In the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0. The chains exist only in the layout. ``scan_en``
+selects shift, forces the clock gates open through ``SCE`` and holds the
+macros' ``A_MEN`` low, so that shifting cannot write a macro. Shift runs at 25
+MHz. The two reset pipeline flops are ordinary scan flops, since ``rst_n`` is
+synchronous to ``clk``. After a shift, a functional reset is needed before the
+block is used.
+
+Floorplan
+=========
+
+Macros
+------
+
+=====================================  ===============  ===========  ===================
+Macro                                  Size (um)        Count        Instances
+=====================================  ===============  ===========  ===================
+``RM_IHPSG13_1P_512x64_c2_bm_bist``    784.48 x 191.34  4            view buffer
+``RM_IHPSG13_1P_256x64_c2_bm_bist``    784.48 x 118.78  2            ring
+=====================================  ===============  ===========  ===================
+
+The floorplan script finds the macros by instance name. The view-buffer macros
+are ``u_view_buffer/u_sram_{a,b}_{even,odd}/u_macro`` and the ring macros
+``u_ring/u_sram_ring_{a,b}/u_macro``. The read schedulers are
+``u_read_sched_a`` and ``u_read_sched_b``.
+
+Both macros have their signal pins along one long edge on Metal2, with the
+address pins near x = 376 to 408 um from the macro's west edge. Their supply
+pins are on Metal4, and they block Metal1 to Metal4.
+
+Placement
+---------
+
+The view-buffer macros form a quad around one west-to-east channel. The even
+macros sit in the north row in orientation R0, pins facing south, and the odd
+macros in the south row in MX, pins facing north. Pair A is the west column and
+pair B the east column, with a north-south street of 40 um between them, so
+the quad is 2 * 784.48 + 40 = 1,608.96 um wide. The address pins of the two
+columns are 784.48 + 40 = 824.48 um apart.
+
+The channel holds the write registers and the read capture registers in rows
+along both pin edges. Each column's read scheduler sits in the channel between
+its two macros' address pins, so the loop's wire into ``A_ADDR`` stays within
+about 250 um. The plane sequencer, group hold registers and lanes sit between
+and east of the schedulers, and the output registers at the east edge. The
+west strip holds the input registers, packet decoder, per-scan registers and
+rebinner, whose write words travel east along the channel and are registered
+near the macros.
+
+Ring macro A sits at the north edge (R0) and ring macro B at the south edge
+(MX), each with its pins facing the quad across a pin channel. Their words
+reach the plane sequencer through the street between the columns. Signals that
+cross the block west to east do so in the channel, and Metal5 over the macros
+is left to the power grid.
+
+``clk``, ``rst_n``, ``vf_*``, ``scan_en`` and ``scan_in`` are placed on the west
+edge at the channel's height, ``bp_*`` and ``scan_out`` on the east edge, and
+``st_*`` on the north edge.
+
+Die size
+--------
+
+The core is sized at the first synthesis and fixed at RTL freeze. Its starting
+utilization is 54%, counting standard cells and macros, and its ratio is 1.6:1
+with the long side west to east. Both are taken on the core rectangle. With
+A_cell the synthesized standard-cell area::
+
+   A_macro = 4 * 784.48 * 191.34 + 2 * 784.48 * 118.78 = 786,771 um^2
+   A_core  = (A_cell + A_macro) / 0.54
+   W       = sqrt(1.6 * A_core)        (west to east)
+   H       = W / 1.6                   (south to north)
+
+As a planning estimate, 31,000 cells of 16 um^2 on average give A_cell =
+496,000 um^2, A_core = 2.376 mm^2, W = 1,950 um and H = 1,218 um. The quad
+leaves W - 1,609 um (341 um in the estimate) for the west strip and the east
+lanes. The four macro rows take 2 * 118.78 + 2 * 191.34 = 620.24 um of height,
+and the rest (598 um in the estimate) is the central channel and the two ring
+pin channels.
+
+=======================  =====
+Figure                   Value
+=======================  =====
+A_cell (synthesized)     TBD
+Core width W (um)        TBD
+Core height H (um)       TBD
+=======================  =====
+
+Power and routing
+-----------------
+
+The power grid uses Metal1 rails along the cell rows, Metal5 straps over the
+macros to reach their Metal4 supply pins, and TopMetal1 straps over the whole
+core. The TopMetal1 straps are the block's supply pins. Signals are routed on
+Metal1 to Metal5, and TopMetal2 is left to the chip. Static IR drop is at most
+36 mV (3%) on VDD and on VSS, measured from the TopMetal1 straps.
+
+Timing budgets
+==============
+
+Clock and ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - Clock period
+     - 8.333 ns
+     - 40 ns
+   * - Uncertainty, setup and hold
+     - 250 ps, 50 ps
+     - 250 ps, 50 ps
+   * - On-chip variation derate
+     - 5%
+     - 5%
+   * - Input delay (all inputs)
+     - 3.3 ns
+     - 16 ns
+   * - Output delay (all outputs)
+     - 3.8 ns
+     - 16 ns
+   * - Input driver (``clk``, other inputs)
+     - ``sg13g2_buf_8``, ``sg13g2_buf_2``
+     - same
+   * - Output load (``bp_*``, other outputs)
+     - 40 fF, 10 fF
+     - 10 fF
+
+Setup is checked at the slow corner (1.08 V, 125 C) and hold at every corner.
+Each input goes straight to a register, which leaves 8.333 - 3.3 - 0.25 =
+4.78 ns for the wire from the west pins and the register's setup. Each output
+comes from a register at the east edge, which leaves 8.333 - 3.8 - 0.25 = 4.28
+ns for the clock's insertion delay, the register and the wire to the pin. The
+clock enters on the west edge, so its insertion delay at the east edge is the
+largest part of the output budget.
+
+Macro read
+----------
+
+The slow Liberty of the 512x64 macro gives 6.42 to 6.60 ns from ``A_CLK`` to
+``A_DOUT``. With the derate and the setup uncertainty::
+
+   8.333 - 0.25 - 1.05 * 6.60 = 1.15 ns
+
+remain for the wire from ``A_DOUT`` to the capture register and that register's
+setup. The capture registers are therefore placed at the pin edge, and the
+macro's clock must not arrive later than theirs.
+
+Recurrence loop
+---------------
+
+The loop holds a flop, the 24-bit add, the row-crossing test, the address
+select and at most about 250 um of wire into ``A_ADDR``. The setup time of
+``A_ADDR`` at the slow corner is negative (-0.2 to -0.7 ns, depending on slew).
+At the least favourable value the loop may take::
+
+   (8.333 - 0.25 + 0.2) / 1.05 = 7.89 ns
+
+of clock-to-output, logic and wire, less any skew between the z register and
+the macro clock.
+
+Hold at the macro inputs
+------------------------
+
+The slow Liberty asks for 0.85 to 1.02 ns of hold on ``A_ADDR`` and about 1.0
+to 1.1 ns on ``A_DIN``. With the macros' clock balanced to their registers,
+the write data, the write address and the address bits that come from counters
+miss it, and hold is repaired on those paths, ahead of each macro's address
+multiplexer. No hold cell goes between the recurrence and ``A_ADDR``, because
+one delay cell there would add about 0.7 ns to the loop.
