@@ -7,9 +7,9 @@ from collections import deque
 # Timing figures of the RTL (port cycles)
 # A commit (RING_B, or the placeholder of a repeated RING_A) serves a view only if
 # it comes at least this many cycles before the view's last data word.
-LATEST_RING_B_CYCLES = 8
+LATEST_RING_B_CYCLES = 3
 # Last data word of a view to its first output sample.
-LATENCY_CYCLES = 17
+LATENCY_CYCLES = 15
 # The deficit counter saturates here instead of wrapping.
 DEFICIT_LIMIT = (1 << 9) - 1
 
