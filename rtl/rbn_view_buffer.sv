@@ -95,7 +95,11 @@ module rbn_view_buffer (
 
   always_ff @(posedge gather_clk) begin
     if (smp_valid) begin
-      gather[16*smp_chan[1:0] +: 16] <= smp_data;
+      for (int k = 0; k < 4; k++) begin
+        if (smp_chan[1:0] == k[1:0]) begin
+          gather[16*k +: 16] <= smp_data;
+        end
+      end
       write_addr <= {smp_row[3:1], smp_chan[7:2]};
     end
   end
