@@ -54,7 +54,7 @@ Obligations of the view-fetch unit
 * Send ``REG_WRITE`` packets for a view before its word 0. A write after word 0
   takes effect at the next view.
 * Commit one ring entry (``RING_A`` then ``RING_B``) per view, in view order,
-  with each ``RING_B`` at least TBD cycles before the last data word of its
+  with each ``RING_B`` at least 3 cycles before the last data word of its
   view. Keep at most 256 entries committed and not yet used.
 * After losing words of a view, send ``SYNC``. Its drop count is the number
   of entries, committed or still to come, whose views will not be completed
@@ -69,7 +69,7 @@ What the backprojector sees
 ===========================
 
 The first plane sample of a view (``bp_valid`` and ``bp_first``) leaves a fixed
-TBD cycles (at most 19) after the view's last data word is on ``vf_*``. The
+15 cycles (at most 19) after the view's last data word is on ``vf_*``. The
 backprojector can schedule on that figure. A view gives 8,192 samples, plane
 0 to 31 and channel 0 to 255, with lane i carrying the channels c with c mod
 ``LANES`` = i. With ``LANES`` = 4, ``bp_valid`` is high every other cycle

@@ -279,7 +279,7 @@ in place of the staged one, stages the new one and sets ``RING_PAIR``. A view
 that takes a placeholder is suppressed. Any commit, entry or placeholder,
 that finds 256 entries held is dropped and sets ``RING_FULL``.
 
-An entry serves its view when its ``RING_B`` is on ``vf_*`` at least TBD
+An entry serves its view when its ``RING_B`` is on ``vf_*`` at least 3
 cycles before the view's last data word, and all entries committed before it
 has been taken or discarded. This holds whatever packets
 follow the ``RING_B``.
@@ -349,7 +349,7 @@ Latency
 
 The latency runs from the cycle in which a view's last data word is on
 ``vf_*`` to the cycle in which that view's ``bp_valid`` and ``bp_first`` are on
-the outputs. It is TBD cycles (at most 19), the same for all views, whatever
+the outputs. It is 15 cycles (at most 19), the same for all views, whatever
 packets, gaps or views follow the last word.
 
 Reset

@@ -440,10 +440,10 @@ pipeline when the input pauses still moves on.
      - 1
    * - Word tags and rebinner pipeline to the last sample
      - ``rbn_config``, ``rbn_wedge``
-     - TBD
+     - 4
    * - Write gather to the last macro write
      - ``rbn_view_buffer``
-     - TBD
+     - 1
    * - Last write to the first read (cycle A of plane 0, group 0)
      - ``rbn_plane_seq``, ``rbn_read_sched``
      - 1
@@ -452,13 +452,13 @@ pipeline when the input pauses still moves on.
      - 2
    * - Group hold, channel select, row interpolation and weight
      - ``rbn_view_buffer``, ``rbn_lane``
-     - TBD
+     - 5
    * - Output register
      - ``rbn_egress``
      - 1
    * - Total
      -
-     - TBD
+     - 15
 
 Clocking
 ========

@@ -1,0 +1,99 @@
+# Kaweah-RBN build: synthesis, layout stages, bench and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+TOP := kaweah_rbn
+CONFIG := signoff/$(TOP).toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Kit views
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach size,512x64 256x64,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_TYP := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIBS_SLOW := $(foreach size,512x64 256x64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+SRAM_LIBS_TYP := $(foreach size,512x64 256x64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+SRAM_LIBS_FAST := $(foreach size,512x64 256x64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
+export KIT_REF TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_TYP CELL_LIB_FAST
+export SRAM_LIBS_SLOW SRAM_LIBS_TYP SRAM_LIBS_FAST
+
+# Synthesis and constraints
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+export SYNTH_DIR SYNTH_NETLIST SDC_FUNC SDC_SHIFT
+
+# ABC hangs in a long temporary path when TERM is unset.
+export TMPDIR := /tmp
+
+.PHONY: synth bench model-test early ci signoff
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) design.json flow/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl >/dev/null \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/$(TOP).cells.txt
+
+include flow/pnr.mk
+
+# Checks
+bench:
+	signoff run $(CONFIG) --only design,bench --out build/signoff-bench
+
+model-test:
+	python3 -m unittest discover -s model
+
+early: $(PNR_DIR)/4_place.odb
+	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.odb
+
+ci:
+	bash .ci/run
+
+signoff: gds
+	signoff run $(CONFIG); status=$$?; $(MAKE) own-checks own-checks-bad || status=1; exit $$status
+
+# Own sign-off scripts, results under build/checks
+CHECKS_DIR := build/checks
+SCAN_DB ?= $(PNR_DIR)/6_route.odb
+OUTLINE_DB ?= $(PNR_DIR)/6_route.odb
+
+.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets
+
+own-checks: four-state scan-shift measure-targets
+
+four-state:
+	scripts/four_state_sim.sh
+
+scan-shift: $(SCAN_DB)
+	scripts/scan_shift_sim.sh --db $(SCAN_DB) --chains $(PNR_DIR)/scan_chains.txt
+
+measure-targets: $(PNR_DIR)/1_floorplan.odb $(OUTLINE_DB)
+	MEASURE_FLOORPLAN=$(PNR_DIR)/1_floorplan.odb MEASURE_OUTLINE=$(OUTLINE_DB) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl
+
+# A check that must fail on a bad input, and name the fault in its output
+define must_fail
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(1) >$(CHECKS_DIR)/bad/$(2).out 2>&1; then echo "$(2): passed a bad input"; exit 1; fi
+	@grep -q -e '$(3)' $(CHECKS_DIR)/bad/$(2).out \
+	  || { tail -5 $(CHECKS_DIR)/bad/$(2).out; echo "$(2): failed, but not on the bad input"; exit 1; }
+	@echo "$(2): fails as it must"
+endef
+
+own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb
+	$(call must_fail,scripts/four_state_sim.sh --skip-reset,four_state_skip_reset,bp_valid = x)
+	$(call must_fail,scripts/four_state_sim.sh --rtl-edit tests/cases/four_state_lost_reset.sed,four_state_lost_reset,st_ring_count = x)
+	$(call must_fail,scripts/scan_shift_sim.sh --db $(PNR_DIR)/4_place.odb --chains-edit tests/cases/scan_chain_short.awk,scan_chain_short,chain 3: 342 flops.*[1-9][0-9]* mismatches)
+	$(call must_fail,scripts/scan_shift_sim.sh --db $(PNR_DIR)/4_place.odb --chains-edit tests/cases/scan_chain_missing.awk,scan_chain_missing,7 chains)
+	@mkdir -p $(CHECKS_DIR)/bad
+	SQUARE_SOURCE=$(PNR_DIR)/1_floorplan.odb SQUARE_TARGET=$(CHECKS_DIR)/bad/square.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/measure_targets_square.tcl >$(CHECKS_DIR)/bad/square.log 2>&1
+	$(call must_fail,MEASURE_FLOORPLAN=$(CHECKS_DIR)/bad/square.odb MEASURE_OUTLINE=$(CHECKS_DIR)/bad/square.odb $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_square,FAIL  core aspect ratio: 1.0000)
+	$(call must_fail,MEASURE_OUTLINE=$(PNR_DIR)/4_place.odb MEASURE_SDC="$(SDC_FUNC) tests/cases/measure_targets_clock_slew.sdc" $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_clock_slew,FAIL  clock-path transition limit)

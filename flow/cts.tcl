@@ -1,0 +1,159 @@
+# Clock tree from the west clk port, then timing repair against the built tree
+
+source [file dirname [info script]]/pnr_setup.tcl
+
+load_stage 4_place.odb
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would give the macros a tree of their own and clock them
+# well apart from their capture registers. Their clock pins leave the net
+# now and join the register tree once it stands.
+set sram_clock_nets {}
+foreach master $sram_masters {
+  foreach inst [instances_of_master $master] {
+    set clock_pin [$inst findITerm A_CLK]
+    lappend sram_clock_nets $inst [$clock_pin getNet]
+    $clock_pin disconnect
+  }
+}
+
+# Tree
+# The kit's Liberty allows a fanout of 8, on clock nets too. Leaves take 7
+# sinks, so each can take one macro clock pin later.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -balance_levels -repair_clock_nets
+
+# Macros onto the register tree
+# Each macro's clock pin joins the ungated leaf net whose driver is nearest
+# the registers that capture its A_DOUT. Leaves behind a clock gate are
+# never used, since the macro's clock must run while its readers sleep.
+proc is_clock_repeater {inst} {
+  return [regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]
+}
+
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Ungated nets of the tree that clock at least one register directly
+proc ungated_leaves {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif {[[$inst getMaster] isSequential] && [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc capture_flops {macro} {
+  set flops {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $macro && ![$load isOutputSignal] && [[$inst getMaster] isSequential]} {
+        lappend flops $inst
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+foreach {macro root_net} $sram_clock_nets {
+  set flops [capture_flops $macro]
+  if {[llength $flops] == 0} {
+    set flops [list $macro]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    set clock_pin [$flop findITerm [expr {$flop eq $macro ? "A_CLK" : "CLK"}]]
+    lassign [$clock_pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set target_x [expr {$sum_x / [llength $flops]}]
+  set target_y [expr {$sum_y / [llength $flops]}]
+
+  set chosen $root_net
+  set best_distance Inf
+  foreach net [ungated_leaves $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [sink_count $net] >= 8} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set chosen $net
+    }
+  }
+  [$macro findITerm A_CLK] connect $chosen
+  puts "cts: [$macro getName] clocked from [$chosen getName], [llength $flops] capture registers"
+}
+
+# Timing with the built tree
+# The constraints are read again with the tree built, so that the port
+# delays count from the mean register arrival and the clock is propagated.
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+
+# The row-position loop ends at the 512x64 macros' A_ADDR. Hold is repaired
+# ahead of the address mux, so the nets into A_ADDR get no delay cells.
+foreach inst [instances_of_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
+  foreach iterm [$inst getITerms] {
+    if {[string match A_ADDR* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+
+# Legalization
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+check_placement -verbose
+save_stage 5_cts.odb
+
+# Reports
+estimate_parasitics -placement
+set report_stage 5_cts
+source [file dirname [info script]]/report.tcl
+report_clock_skew > $pnr_dir/reports/5_cts.skew.rpt

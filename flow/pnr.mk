@@ -1,0 +1,120 @@
+# Layout stages, from the synthesized netlist to the placed database and on
+
+PNR_DIR ?= build/pnr
+SYNTH_NETLIST ?= build/synth/kaweah_rbn.v
+SDC_FUNC ?= constraints/kaweah_rbn_func.sdc
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC ?= $(SDC_FUNC)
+PNR_THREADS ?= 8
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF ?= $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEFS ?= $(foreach size,512x64 256x64,$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+CELL_LIB_SLOW ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIBS_SLOW ?= $(foreach size,512x64 256x64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+SRAM_LIBS_FAST ?= $(foreach size,512x64 256x64,$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
+
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_THREADS
+export TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIBS_SLOW SRAM_LIBS_FAST
+
+PNR_SETUP := flow/pnr_setup.tcl
+
+# Each stage has a sum of its inputs' contents. The sum file is rewritten only
+# when a content changes, so a touched but unchanged input rebuilds nothing.
+define pnr_sum
+	@mkdir -p $(PNR_DIR)/sums
+	@{ echo "$(PNR_NETLIST) $(PNR_SDC)"; md5sum $(1); } >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define pnr_run
+	@mkdir -p $(PNR_DIR)/logs
+	$(OPENROAD) -exit -no_init -no_splash $(1) >$(PNR_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/logs/$(2).log; exit 1; }
+	@grep -E '^([0-9]_[a-z]+|floorplan|scan|pdn|place|cts|route|gds):' $(PNR_DIR)/logs/$(2).log || true
+endef
+
+.PHONY: floorplan scan pdn place cts route finish gds check-floorplan check-floorplan-bad pnr-tcl pnr-force
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+scan: $(PNR_DIR)/2_scan.odb
+pdn: $(PNR_DIR)/3_pdn.odb
+place: $(PNR_DIR)/4_place.odb
+cts: $(PNR_DIR)/5_cts.odb
+route: $(PNR_DIR)/6_route.odb
+finish gds: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/sums/floorplan: $(PNR_NETLIST) $(PNR_SDC) pnr-force
+	$(call pnr_sum,flow/floorplan.tcl $(PNR_SETUP) $(PNR_NETLIST) $(PNR_SDC))
+
+$(PNR_DIR)/sums/scan: pnr-force
+	$(call pnr_sum,flow/scan_replace.tcl $(PNR_SETUP))
+
+$(PNR_DIR)/sums/pdn: pnr-force
+	$(call pnr_sum,flow/pdn.tcl $(PNR_SETUP))
+
+$(PNR_DIR)/sums/place: $(PNR_SDC) pnr-force
+	$(call pnr_sum,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
+
+$(PNR_DIR)/sums/cts: $(PNR_SDC) pnr-force
+	$(call pnr_sum,flow/cts.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
+
+$(PNR_DIR)/sums/route: $(PNR_SDC) pnr-force
+	$(call pnr_sum,flow/route.tcl $(PNR_SETUP) $(PNR_SDC))
+
+$(PNR_DIR)/sums/gds: pnr-force
+	$(call pnr_sum,flow/gds.py)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/sums/floorplan
+	$(call pnr_run,flow/floorplan.tcl,1_floorplan)
+
+$(PNR_DIR)/2_scan.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/sums/scan
+	$(call pnr_run,flow/scan_replace.tcl,2_scan)
+
+$(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/2_scan.odb $(PNR_DIR)/sums/pdn
+	$(call pnr_run,flow/pdn.tcl,3_pdn)
+
+$(PNR_DIR)/4_place.odb: $(PNR_DIR)/3_pdn.odb $(PNR_DIR)/sums/place
+	$(call pnr_run,flow/place.tcl,4_place)
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb $(PNR_DIR)/sums/cts
+	$(call pnr_run,flow/cts.tcl,5_cts)
+
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/sums/route
+	$(call pnr_run,flow/route.tcl,6_route)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/gds
+	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/6_route.def -rd gds=$@ \
+	  >$(PNR_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/6_gds.log; exit 1; }
+
+# Layout pictures, for example make build/pnr/4_place.png
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/image.tcl
+	PNR_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/image.tcl \
+	  >$(PNR_DIR)/logs/$*_image.log 2>&1 || { tail -30 $(PNR_DIR)/logs/$*_image.log; exit 1; }
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(PNR_DIR)/4_place.odb
+	$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# The same check on a copy with one macro flipped must fail on its orientation.
+check-floorplan-bad: $(PNR_DIR)/4_place.odb
+	@mkdir -p $(PNR_DIR)/tests
+	FLIP_SOURCE=$(PNR_DIR)/4_place.odb FLIP_TARGET=$(PNR_DIR)/tests/flipped_macro.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_flipped_macro.tcl >$(PNR_DIR)/tests/flip.log 2>&1
+	@if CHECK_PLACED=$(PNR_DIR)/tests/flipped_macro.odb $(OPENROAD) -exit -no_init -no_splash \
+	    scripts/check_floorplan.tcl >$(PNR_DIR)/tests/flipped_macro.log 2>&1; then \
+	  echo "check_floorplan passed a flipped macro"; exit 1; \
+	fi
+	@grep -q "^FAIL  orientation u_sram_a_odd" $(PNR_DIR)/tests/flipped_macro.log \
+	  || { echo "check_floorplan failed, but not on the flipped macro"; tail $(PNR_DIR)/tests/flipped_macro.log; exit 1; }
+	@echo "check_floorplan rejects the flipped macro"
+
+pnr-force:
+
+# Any script in the flow's environment, for example make pnr-tcl TCL=my_report.tcl
+pnr-tcl:
+	$(OPENROAD) -exit -no_init -no_splash $(TCL)

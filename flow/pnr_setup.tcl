@@ -1,0 +1,93 @@
+# Kit views, corners and parasitic estimates shared by the layout stages
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set pnr_dir $::env(PNR_DIR)
+set_thread_count $::env(PNR_THREADS)
+
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Libraries
+# Kit files come from the top Makefile, the same ones that synthesis reads.
+proc read_kit_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(SRAM_LEFS) {
+    read_lef $lef
+  }
+
+  # Setup is judged at the slow corner and hold at the fast one. The kit
+  # ships the SRAMs' fast view at -55 C only, so it stands in for -40 C.
+  define_corners slow fast
+  foreach lib [concat $::env(CELL_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(CELL_LIB_FAST) $::env(SRAM_LIBS_FAST)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Parasitic estimates
+proc set_layout_rc {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# Routing layers
+# Signals stay on Metal2 to Metal5, since TopMetal1 carries the grid and
+# TopMetal2 belongs to the chip.
+set signal_bottom_layer Metal2
+set signal_top_layer Metal5
+
+proc set_signal_layers {} {
+  global signal_bottom_layer signal_top_layer
+  set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal3-$signal_top_layer
+}
+
+proc load_stage {database} {
+  global pnr_dir
+  read_kit_views
+  read_db $pnr_dir/$database
+  read_flow_sdc
+  set_layout_rc
+  set_signal_layers
+}
+
+# Constraints
+# The flow leaves scan_en free, so that its tree to every scan flop is
+# buffered and shift paths get hold repair. Sign-off holds it by case
+# analysis in each mode.
+proc read_flow_sdc {} {
+  read_sdc $::env(PNR_SDC)
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc save_stage {database} {
+  global pnr_dir
+  write_db $pnr_dir/$database
+}
+
+# Design instances
+proc instances_of_master {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Returns the one instance of the master whose hierarchical name holds the
+# given path element, whatever the separator of the netlist.
+proc find_macro {master element} {
+  set found {}
+  foreach inst [instances_of_master $master] {
+    if {[regexp "(^|\[./\])${element}(\[./\]|$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master under $element, found [llength $found]"
+  }
+  return [lindex $found 0]
+}

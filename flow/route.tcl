@@ -1,0 +1,63 @@
+# Routing on Metal2 to Metal5 with antenna repair, fill and the routed views
+
+source [file dirname [info script]]/pnr_setup.tcl
+
+load_stage 5_cts.odb
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# SRAM antenna diodes
+# The SRAM abstracts carry no antenna figures, so a net into a macro can
+# break the rule in the GDS while check_antennas passes. Every macro input
+# gets a diode cell beside it ahead of routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+foreach master $sram_masters {
+  foreach inst [instances_of_master $master] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set diode [odb::dbInst_create $block $diode_master "sram_diode_$diode_count"]
+      lassign [$iterm getAvgXY] found x y
+      set away [expr {[$inst getOrient] eq "R0" ? -3 : 2}]
+      $diode setLocation $x [expr {$y + $away * [$diode_master getHeight]}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diode_count
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "route: $diode_count diodes beside SRAM inputs"
+
+# Fill
+# Decap cells stay out, since the kit's decaps break spacing after routing.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+
+# Global route
+# Metal2 is held back most, because the macros' pins and the cells' own
+# pins crowd it, and detailed routing then takes half the time.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $pnr_dir/reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+
+# Detailed route
+detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer \
+  -output_drc $pnr_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $pnr_dir/reports/6_antenna.rpt
+
+save_stage 6_route.odb
+write_def $pnr_dir/6_route.def
+write_verilog $pnr_dir/6_route.v

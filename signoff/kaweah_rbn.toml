@@ -1,0 +1,40 @@
+include = "signoff/kaweah_rbn.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/kaweah_rbn.v"
+odb = "build/pnr/6_route.odb"
+gds = "build/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kaweah_rbn_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kaweah_rbn_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by placement, so the RTL leaves scan_in unread and ties scan_out low"
+
+[[coverage.exclude]]
+module = "rbn_wedge"
+text = ["if (sum[17])", "end else if (sum[16])"]
+reason = "both interpolation stages are convex combinations of 16-bit samples, so the rounded sum never leaves 0 to 65535 and the saturation never acts"
+
+[[coverage.exclude]]
+module = "rbn_lane"
+text = ["if (level_sum < 0)", "end else if (level_sum[18:16] != 3'b000)"]
+reason = "the row interpolation is a convex combination of two 16-bit samples, so its rounded sum never leaves 0 to 65535 and the saturation never acts; the weighted output can saturate and is not excluded"
+
+[power]
+workload = "test=sustained_workload"
