@@ -25,17 +25,19 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - Slope bound of 1/16 row per channel at channels 0 and 255, and planes
        0 and 31 within 16 rows, so z moves under 16 rows and cannot wrap.
        The add stays 24 bits.
-     - ``+test=plane_bounds`` (each bound corner and one step past it) and
+     - ``+test=bounds`` (each bound corner and one step past it) and
        the model's unit test that z stays in range at every bound corner
    * - 2
      - When a group spans two rows in one bank (rows k and k+2), the two reads
        come in successive cycles and a single capture register lost the first
        before the lanes used it.
      - high
-     - A pair of group hold registers behind each bank's capture register,
-       used alternately by successive groups. The latency count includes the
-       group's second read.
-     - ``+test=sustained`` (slope at the bound, so that a row crossing falls
+     - Each macro's capture register loads only in the cycle after a read
+       of that macro, so the middle row stays there, and the lowest row is
+       copied to a hold register before the third row lands. All three rows
+       are in registers together. The latency count includes the group's
+       second read.
+     - ``+test=sustained_workload`` (slope at the bound, so that a row crossing falls
        in about one group in five), checked sample by sample against the
        model
    * - 3
@@ -47,7 +49,7 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - A gate's enable is the OR of the valid bits behind it, the reset and
        any event that loads its registers. Valid bits, counters and
        pointers are on the ungated clock.
-     - ``+test=idle_gaps`` (a ring pair and a 20-cycle gap after a view's
+     - ``+test=packets`` (a ring pair and a 20-cycle gap after a view's
        last word, and a last view followed by idle input), latency unchanged
    * - 4
      - A synchronous reset during an input gap did not reach the rebinner's
@@ -57,7 +59,7 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - high
      - The reset opens all gates, control state is on the ungated clock, and
        the minimum reset is the pipeline depth plus one cycle.
-     - ``+test=reset`` (minimum-length resets in mid-view, in an input gap and
+     - ``+test=reset_min`` and ``+test=reset_random`` (minimum-length resets in mid-view, in an input gap and
        in mid-output, each followed by a word in the first accepted cycle)
        and the four-state reset check in Icarus
    * - 5
@@ -68,7 +70,7 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - The next plane's start values and the next view's entry are preloaded,
        and the recurrence registers load them in the cycle after a plane's
        last group.
-     - ``+test=sustained`` (``view_cycles`` is 4,096 and ``latency_cycles``
+     - ``+test=sustained_workload`` (``view_cycles`` is 4,096 and ``latency_cycles``
        equal for all views), with the view buffer's read and write assertion
        on
    * - 6
@@ -78,7 +80,7 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - medium
      - The plane spacing travels in the ring entry. Only the rebinner's
        registers are per-scan, shadowed and switched at word 0 of a view.
-     - ``+test=weight_change`` (rebinner weights and spacing changed in
+     - ``+test=packets`` (rebinner weights and spacing changed in
        mid-view and just before word 0, next two views checked)
    * - 7
      - The ring macros are single-port. A commit and the read of the next
@@ -86,7 +88,7 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - medium
      - The next entry is prefetched into a register. A commit has priority and
        the read waits one cycle.
-     - ``+test=ring_timing`` (commits at each cycle offset around a view's
+     - ``+test=ring_offsets`` (commits at each cycle offset around a view's
        last word)
    * - 8
      - The two halves of an entry were decided separately. With the ring
@@ -107,7 +109,7 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - Emptiness is judged at the take. An empty ring suppresses the view,
        flags it and raises the deficit so that the late entry is discarded.
        The count never wraps.
-     - ``+test=ring_starve`` (one view starved, its entry late, later views
+     - ``+test=ring_errors`` and ``+test=ring_offsets`` (one view starved, its entry late, later views
        checked for their entries)
    * - 10
      - At the top clamp, k = 15 asked for row 16, whose address 512 + g wraps
@@ -115,7 +117,7 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - medium
      - At k = 15 row 15 is used alone with weight 0, and no read is issued for
        row 16.
-     - ``+test=plane_bounds`` (planes clamped at row 0 and at row 15)
+     - ``+test=bounds`` (planes clamped at row 0 and at row 15)
    * - 11
      - The macros ask 0.85 to 1.02 ns of hold on ``A_ADDR`` and about 1.0 to
        1.1 ns on ``A_DIN`` at the slow corner. With the macro clock balanced,
@@ -156,14 +158,14 @@ in the reference model.
      - ``SYNC`` carries a drop count N. N entries are discarded after those of
        every view completed before the ``SYNC`` and before the next view's
        entry. The fetch unit sends N = 0 when it resends the view.
-     - ``+test=sync_drop`` (partial view with N = 1, resent view with N = 0,
+     - ``+test=sync`` (partial view with N = 1, resent view with N = 0,
        ``SYNC`` at a view boundary)
    * - The fetch unit chose brackets by its arithmetic while the block
        made the weight from its wrapping fraction. Near a wrap the two could
        disagree and give the neighbouring channel's sample.
      - The fetch unit must pick brackets from the integer part of the same
        recurrences, at unbounded width, with the same register values.
-     - ``+test=brackets`` (brackets generated that way, with fraction wraps up
+     - ``+test=wedge`` (brackets generated that way, with fraction wraps up
        and down in both the channel and the view recurrence)
    * - An entry committed a cycle before its view's take was not yet
        prefetched. The view was suppressed and the deficit rose, so the entry
@@ -172,7 +174,7 @@ in the reference model.
        prefetched at the take belongs to the suppressed view and is
        discarded. The latest ``RING_B`` cycle that still serves a view is
        stated.
-     - ``+test=ring_timing`` (``RING_B`` at each cycle around the latest one)
+     - ``+test=ring_offsets`` (``RING_B`` at each cycle around the latest one)
    * - A broken pair was dropped without a trace in the ring, so the next
        view's entry cleared the deficit and all later views were suppressed,
        or, with the ring filled ahead, each later view used the next view's

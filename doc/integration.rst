@@ -69,7 +69,7 @@ What the backprojector sees
 ===========================
 
 The first plane sample of a view (``bp_valid`` and ``bp_first``) leaves a fixed
-15 cycles (at most 19) after the view's last data word is on ``vf_*``. The
+16 cycles (at most 19) after the view's last data word is on ``vf_*``. The
 backprojector can schedule on that figure. A view gives 8,192 samples, plane
 0 to 31 and channel 0 to 255, with lane i carrying the channels c with c mod
 ``LANES`` = i. With ``LANES`` = 4, ``bp_valid`` is high every other cycle

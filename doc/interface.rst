@@ -349,7 +349,7 @@ Latency
 
 The latency runs from the cycle in which a view's last data word is on
 ``vf_*`` to the cycle in which that view's ``bp_valid`` and ``bp_first`` are on
-the outputs. It is 15 cycles (at most 19), the same for all views, whatever
+the outputs. It is 16 cycles (at most 19), the same for all views, whatever
 packets, gaps or views follow the last word.
 
 Reset

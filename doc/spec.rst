@@ -363,10 +363,13 @@ has k_j = kmin + 1 and kmin + 2 <= 15. No read is issued for a row above 15.
 As an example, take a group at z = 3.90, 3.95, 4.00 and 4.05 rows. The rows are
 3, 3, 4 and 4, so kmin = 3. Cycle A reads row 3 from the odd bank and row 4
 from the even bank, and cycle B reads row 5 from the odd bank. Channels 0 and 1
-use rows 3 and 4, channels 2 and 3 use rows 4 and 5. The capture register of
-each bank feeds a pair of group hold registers, used alternately by successive
-groups, so that the next group's reads can land while this group is still
-being interpolated.
+use rows 3 and 4, channels 2 and 3 use rows 4 and 5. Each macro's capture
+register loads only in the cycle after a read of that macro, so the row read
+in cycle A from the other bank stays there. The lowest row is copied to a hold
+register before the row of cycle B lands on top of it, and the lanes then find
+all three rows in registers in the same cycle. The even bank is read in every
+cycle A; at the top clamp its address saturates to row 14, a word that no
+channel uses, so row 16 is never addressed.
 
 The single-cycle loop
 ---------------------
@@ -452,13 +455,13 @@ pipeline when the input pauses still moves on.
      - 2
    * - Group hold, channel select, row interpolation and weight
      - ``rbn_view_buffer``, ``rbn_lane``
-     - 5
+     - 6
    * - Output register
      - ``rbn_egress``
      - 1
    * - Total
      -
-     - 15
+     - 16
 
 Clocking
 ========

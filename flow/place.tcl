@@ -5,11 +5,83 @@ source [file dirname [info script]]/pnr_setup.tcl
 load_stage 3_pdn.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Row-position loop regions
+# Each column's read scheduler must sit between its two macros' address pins,
+# since the loop ends there. Placed freely, the lanes and the sequencer pulled
+# column A's scheduler 500 um east of its pins. So the scheduler's registers
+# and every cell in the fan-in of its macros' address and enable pins go into
+# a soft region centred between those pins.
+set loop_half_width 110
+set loop_half_height 130
+foreach column {a b} {
+  set even [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_${column}_even]
+  set odd [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_${column}_odd]
+  set pins {}
+  foreach macro [list $even $odd] {
+    foreach name {A_ADDR* A_MEN A_REN} {
+      foreach pin [get_pins -quiet [$macro getName]/$name] {
+        lappend pins $pin
+      }
+    }
+  }
+  set xs {}
+  foreach iterm [concat [$even getITerms] [$odd getITerms]] {
+    if {[string match A_ADDR* [[$iterm getMTerm] getName]]} {
+      lappend xs [lindex [$iterm getAvgXY] 1]
+    }
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([[$even getBBox] yMin] + [[$odd getBBox] yMax]) / 2}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block loop_$column]
+  odb::dbBox_create $region \
+    [expr {$centre_x - $loop_half_width * $dbu}] [expr {$centre_y - $loop_half_height * $dbu}] \
+    [expr {$centre_x + $loop_half_width * $dbu}] [expr {$centre_y + $loop_half_height * $dbu}]
+  set group [odb::dbGroup_create $region loop_$column]
+
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match u_read_sched_${column}.* [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  foreach cell [get_fanin -to $pins -flat -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    if {[[$inst getMaster] isSequential] && ![string match u_read_sched_${column}.* [$inst getName]]} {
+      continue
+    }
+    dict set members [$inst getName] $inst
+  }
+  dict for {name inst} $members {
+    $group addInst $inst
+  }
+  puts "loop region $column: [dict size $members] cells around ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}])"
+}
+
 # Global placement
 # The core is mostly macro, and the free rows end up about a third full.
 # A target density of 0.6 keeps each unit's cells together instead of
 # spreading them over the whole channel.
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# The regions have served global placement. Legalization crashes with
+# regions present (a fault in the detailed placer's padding check), so they
+# go now and the cells stay where global placement put them.
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 
 # Scan chains
 source [file dirname [info script]]/scan_stitch.tcl
@@ -20,6 +92,10 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 estimate_parasitics -placement
 buffer_ports -buffer_cell sg13g2_buf_4
 repair_design -slew_margin 20 -cap_margin 20
+
+# Setup repair before legalization, so that placed timing is judged with the
+# gates sized for their wires. Hold waits for the clock tree.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 
 # Legalization
 set_placement_padding -global -left 1 -right 1

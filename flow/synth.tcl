@@ -14,7 +14,8 @@ set handle [open design.json]
 set design [json::json2dict [read $handle]]
 close $handle
 set top [dict get $design top]
-set loop_ps 4000
+set loop_ps 2500
+set logic_ps 6000
 set period_ps [expr {round([dict get [lindex [dict get $design clocks] 0] period_ns] * 1000)}]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -49,7 +50,7 @@ hierarchy -check -top $top
 # Yosys maps adders to ripple carry by default, which leaves the 24-bit row recurrence short of the
 # period at the slow corner. Adders get a Kogge-Stone carry tree instead, and multipliers Booth encoding.
 synth -top $top -booth -run :fine
-synth -top $top -extra-map +/choices/kogge-stone.v -run fine:check
+synth -top $top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt_clean -purge
 
 # Register names
@@ -73,7 +74,10 @@ close $handle
 # and the column's address mux, so its module is mapped for a tighter delay.
 # At the full period ABC trades the loop's adders back to ripple carry.
 abc -D $loop_ps -liberty $cell_lib -constr $constraints {*}$dont_use rbn_read_sched*
-abc -D $period_ps -liberty $cell_lib -constr $constraints {*}$dont_use
+# The rest is mapped for about three quarters of the period. At the full
+# period ABC recovers area on every adder, and placement wires then left the
+# ring's bound check and the lane multipliers over 1 ns short.
+abc -D $logic_ps -liberty $cell_lib -constr $constraints {*}$dont_use
 flatten
 
 splitnets

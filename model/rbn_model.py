@@ -9,7 +9,7 @@ from collections import deque
 # it comes at least this many cycles before the view's last data word.
 LATEST_RING_B_CYCLES = 3
 # Last data word of a view to its first output sample.
-LATENCY_CYCLES = 15
+LATENCY_CYCLES = 16
 # The deficit counter saturates here instead of wrapping.
 DEFICIT_LIMIT = (1 << 9) - 1
 

@@ -44,6 +44,11 @@ module rbn_lane #(
   logic [15:0]        base_1;
   logic signed [16:0] diff_1;
   logic [11:0]        frac_1;
+  logic               valid_h;
+  logic               first_h;
+  logic [15:0]        base_h;
+  logic signed [23:0] low_h;
+  logic signed [23:0] high_h;
   logic               valid_2;
   logic               first_2;
   logic [15:0]        base_2;
@@ -55,6 +60,8 @@ module rbn_lane #(
   logic               first_4;
   logic [17:0]        scaled_4;
 
+  logic signed [23:0] low_product;
+  logic signed [23:0] high_product;
   logic signed [29:0] product;
   logic signed [18:0] level_sum;
   logic [15:0]        level;
@@ -82,6 +89,8 @@ module rbn_lane #(
       held_valid <= 1'b0;
       valid_1 <= 1'b0;
       first_1 <= 1'b0;
+      valid_h <= 1'b0;
+      first_h <= 1'b0;
       valid_2 <= 1'b0;
       first_2 <= 1'b0;
       valid_3 <= 1'b0;
@@ -92,8 +101,10 @@ module rbn_lane #(
       held_valid <= group_valid & (SLOTS == 2);
       valid_1 <= group_valid | held_valid;
       first_1 <= group_valid & group_first;
-      valid_2 <= valid_1;
-      first_2 <= first_1;
+      valid_h <= valid_1;
+      first_h <= first_1;
+      valid_2 <= valid_h;
+      first_2 <= first_h;
       valid_3 <= valid_2;
       first_3 <= first_2;
       valid_4 <= valid_3;
@@ -103,7 +114,7 @@ module rbn_lane #(
 
   rbn_clock_gate u_gate (
     .clk         (clk),
-    .enable      (group_valid | held_valid | valid_1 | valid_2 | valid_3 | rst),
+    .enable      (group_valid | held_valid | valid_1 | valid_h | valid_2 | valid_3 | rst),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -130,9 +141,14 @@ module rbn_lane #(
   end
 
   // row interpolation
+  // The 17x12 product takes two cycles: the halves of the fraction are
+  // multiplied and registered first, then added. In one cycle the multiplier
+  // missed the period by about 0.5 ns once placed.
   // The product is kept from bit 11 up: adding 2048 and dropping 12 bits is
   // the same as adding bit 11 to the bits above it.
-  assign product = diff_1 * $signed({1'b0, frac_1});
+  assign low_product = diff_1 * $signed({1'b0, frac_1[5:0]});
+  assign high_product = diff_1 * $signed({1'b0, frac_1[11:6]});
+  assign product = $signed({high_h, 6'd0}) + $signed({{6{low_h[23]}}, low_h});
   assign level_sum = $signed({3'b000, base_2}) + (product_2 >>> 1) + $signed({18'd0, product_2[0]});
 
   always_comb begin
@@ -150,7 +166,11 @@ module rbn_lane #(
     diff_1 <= slot_diff;
     frac_1 <= slot_frac;
 
-    base_2 <= base_1;
+    base_h <= base_1;
+    low_h <= low_product;
+    high_h <= high_product;
+
+    base_2 <= base_h;
     product_2 <= product[29:11];
 
     level_3 <= level;

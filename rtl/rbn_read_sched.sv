@@ -43,6 +43,10 @@ module rbn_read_sched (
   logic [23:0] z_next [4];
   logic [23:0] d_next [4];
   logic [3:0]  row_next [4];
+  logic [17:0] sum_low [4];
+  logic        carry_low [4];
+  logic [5:0]  sum_high [4];
+  logic [5:0]  sum_high_carry [4];
   logic [2:0]  floor_half [4];
   logic [2:0]  ceil_half [4];
   logic [2:0]  above_half [4];
@@ -74,6 +78,32 @@ module rbn_read_sched (
     end
   endfunction
 
+  // Same clamp for the integer part alone (bits 23:18 of a position).
+  function automatic logic [3:0] clamp_high(input logic [5:0] high);
+    if (high[5]) begin
+      clamp_high = 4'd0;
+    end else if (high[4] || (&high[3:0])) begin
+      clamp_high = TOP_ROW;
+    end else begin
+      clamp_high = high[3:0];
+    end
+  endfunction
+
+  // Carry out of an 18-bit add, as a parallel prefix (Kogge-Stone) tree.
+  function automatic logic carry_18(input logic [17:0] a, input logic [17:0] b);
+    logic [17:0] generate_bits;
+    logic [17:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < 18; span = span * 2) begin
+      for (int i = 17; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    carry_18 = generate_bits[17];
+  endfunction
+
   function automatic logic [2:0] min3(input logic [2:0] a, input logic [2:0] b);
     min3 = (b < a) ? b : a;
   endfunction
@@ -83,11 +113,26 @@ module rbn_read_sched (
   endfunction
 
   // channel recurrences and row of each new position
+  // The row needs only the integer part, so it is selected by the carry out
+  // of the fraction between the two possible integer sums. That keeps the
+  // 24-bit add inside the loop's cycle without a carry ripple through it.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      z_next[j] = plane_first ? plane_z[24*j +: 24] : z[j] + d[j];
+      sum_low[j] = z[j][17:0] + d[j][17:0];
+      carry_low[j] = carry_18(z[j][17:0], d[j][17:0]);
+      sum_high[j] = z[j][23:18] + d[j][23:18];
+      sum_high_carry[j] = z[j][23:18] + d[j][23:18] + 6'd1;
+      if (plane_first) begin
+        z_next[j] = plane_z[24*j +: 24];
+        row_next[j] = clamp_row(plane_z[24*j +: 24]);
+      end else if (carry_low[j]) begin
+        z_next[j] = {sum_high_carry[j], sum_low[j]};
+        row_next[j] = clamp_high(sum_high_carry[j]);
+      end else begin
+        z_next[j] = {sum_high[j], sum_low[j]};
+        row_next[j] = clamp_high(sum_high[j]);
+      end
       d_next[j] = plane_first ? plane_d[24*j +: 24] : d[j] + step;
-      row_next[j] = clamp_row(z_next[j]);
     end
   end
 
