@@ -56,13 +56,13 @@ early: $(PNR_DIR)/4_place.odb
 ci:
 	bash .ci/run
 
-signoff: gds
+signoff: views
 	signoff run $(CONFIG); status=$$?; $(MAKE) own-checks own-checks-bad || status=1; exit $$status
 
 # Own sign-off scripts, results under build/checks
 CHECKS_DIR := build/checks
-SCAN_DB ?= $(PNR_DIR)/6_route.odb
-OUTLINE_DB ?= $(PNR_DIR)/6_route.odb
+SCAN_DB ?= $(PNR_DIR)/7_eco.odb
+OUTLINE_DB ?= $(PNR_DIR)/7_eco.odb
 
 .PHONY: own-checks own-checks-bad four-state scan-shift measure-targets
 

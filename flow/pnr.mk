@@ -38,7 +38,7 @@ define pnr_run
 	@grep -E '^([0-9]_[a-z]+|floorplan|scan|pdn|place|cts|route|gds):' $(PNR_DIR)/logs/$(2).log || true
 endef
 
-.PHONY: floorplan scan pdn place cts route finish gds check-floorplan check-floorplan-bad pnr-tcl pnr-force
+.PHONY: floorplan scan pdn place cts route eco finish gds views check-floorplan check-floorplan-bad pnr-tcl pnr-force
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -46,7 +46,8 @@ pdn: $(PNR_DIR)/3_pdn.odb
 place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
-finish gds: $(PNR_DIR)/6_final.gds
+eco: $(PNR_DIR)/7_eco.odb
+finish gds: $(PNR_DIR)/7_final.gds
 
 $(PNR_DIR)/sums/floorplan: $(PNR_NETLIST) $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/floorplan.tcl $(PNR_SETUP) $(PNR_NETLIST) $(PNR_SDC))
@@ -65,6 +66,9 @@ $(PNR_DIR)/sums/cts: $(PNR_SDC) pnr-force
 
 $(PNR_DIR)/sums/route: $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/route.tcl $(PNR_SETUP) $(PNR_SDC))
+
+$(PNR_DIR)/sums/eco: $(PNR_SDC) pnr-force
+	$(call pnr_sum,flow/eco.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
 
 $(PNR_DIR)/sums/gds: pnr-force
 	$(call pnr_sum,flow/gds.py)
@@ -87,9 +91,23 @@ $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/4_place.odb $(PNR_DIR)/sums/cts
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/sums/route
 	$(call pnr_run,flow/route.tcl,6_route)
 
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/gds
-	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/6_route.def -rd gds=$@ \
-	  >$(PNR_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/6_gds.log; exit 1; }
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/eco
+	$(call pnr_run,flow/eco.tcl,7_eco)
+
+$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/sums/gds
+	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/7_eco.def -rd gds=$@ \
+	  >$(PNR_DIR)/logs/7_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/7_gds.log; exit 1; }
+
+# Hand-off views: GDS, LEF, netlist, SDC, and SPEF and Liberty for the slow
+# and fast corners, one session per corner
+views: $(PNR_DIR)/7_final.gds
+	@mkdir -p $(PNR_DIR)/views
+	cp $(PNR_DIR)/7_final.gds $(PNR_DIR)/views/kaweah_rbn.gds
+	for corner in none slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash flow/views.tcl \
+	    >$(PNR_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(PNR_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(PNR_DIR)/views
 
 # Layout pictures, for example make build/pnr/4_place.png
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/image.tcl

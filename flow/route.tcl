@@ -28,7 +28,13 @@ foreach master $sram_masters {
       set away [expr {[$inst getOrient] eq "R0" ? -3 : 2}]
       $diode setLocation $x [expr {$y + $away * [$diode_master getHeight]}]
       $diode setPlacementStatus PLACED
+      # The clock stage marks the address nets dont_touch to keep hold
+      # buffers off the loop. A diode is no buffer, so the mark is lifted
+      # for the connection alone.
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$diode findITerm A] connect $net
+      $net setDoNotTouch $held
       incr diode_count
     }
   }
@@ -36,11 +42,6 @@ foreach master $sram_masters {
 global_connect
 detailed_placement
 puts "route: $diode_count diodes beside SRAM inputs"
-
-# Fill
-# Decap cells stay out, since the kit's decaps break spacing after routing.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
 
 # Global route
 # Metal2 is held back most, because the macros' pins and the cells' own
@@ -51,6 +52,13 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $pnr_dir/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+
+# Fill
+# The fill goes in after antenna repair, whose diodes need free sites. Decap
+# cells stay out, since the kit's decaps break spacing after routing.
+detailed_placement
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
 check_placement
 
 # Detailed route
