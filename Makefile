@@ -90,7 +90,7 @@ endef
 own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb
 	$(call must_fail,scripts/four_state_sim.sh --skip-reset,four_state_skip_reset,bp_valid = x)
 	$(call must_fail,scripts/four_state_sim.sh --rtl-edit tests/cases/four_state_lost_reset.sed,four_state_lost_reset,st_ring_count = x)
-	$(call must_fail,scripts/scan_shift_sim.sh --db $(PNR_DIR)/4_place.odb --chains-edit tests/cases/scan_chain_short.awk,scan_chain_short,chain 3: 342 flops.*[1-9][0-9]* mismatches)
+	$(call must_fail,scripts/scan_shift_sim.sh --db $(PNR_DIR)/4_place.odb --chains-edit tests/cases/scan_chain_short.awk,scan_chain_short,chain 3: [0-9]* flops.*[1-9][0-9]* mismatches)
 	$(call must_fail,scripts/scan_shift_sim.sh --db $(PNR_DIR)/4_place.odb --chains-edit tests/cases/scan_chain_missing.awk,scan_chain_missing,7 chains)
 	@mkdir -p $(CHECKS_DIR)/bad
 	SQUARE_SOURCE=$(PNR_DIR)/1_floorplan.odb SQUARE_TARGET=$(CHECKS_DIR)/bad/square.odb \

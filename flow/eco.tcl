@@ -54,7 +54,7 @@ foreach inst [$block getInsts] {
 puts "eco: wires removed from $touched nets"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer \
+detailed_route \
   -output_drc $pnr_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

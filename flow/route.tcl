@@ -62,7 +62,7 @@ global_connect
 check_placement
 
 # Detailed route
-detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer \
+detailed_route \
   -output_drc $pnr_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $pnr_dir/reports/6_antenna.rpt
 
