@@ -61,8 +61,8 @@ signoff: views
 
 # Own sign-off scripts, results under build/checks
 CHECKS_DIR := build/checks
-SCAN_DB ?= $(PNR_DIR)/7_eco.odb
-OUTLINE_DB ?= $(PNR_DIR)/7_eco.odb
+SCAN_DB ?= $(PNR_DIR)/6_route.odb
+OUTLINE_DB ?= $(PNR_DIR)/6_route.odb
 
 .PHONY: own-checks own-checks-bad four-state scan-shift measure-targets
 

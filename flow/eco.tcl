@@ -20,8 +20,10 @@ estimate_parasitics -global_routing
 # Functional mode holds scan_en low. Left free, its long net shows up as a
 # gating check on every clock gate's test enable, which sign-off never times
 # at 8.333 ns.
+# Buffer removal stays off: it merges nets that the incremental global
+# router still holds apart, and the router stopped on it (GRT-0013).
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 
 # Hold repair, scan shift paths included
@@ -54,6 +56,12 @@ foreach inst [$block getInsts] {
 puts "eco: wires removed from $touched nets"
 
 global_route -end_incremental
+
+# Antennas
+# The first route left 13 nets over the ratio. The diodes go in with a wider
+# margin, and are legalized into the sites that the removed fill freed.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
 detailed_route \
   -output_drc $pnr_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

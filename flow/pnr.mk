@@ -47,7 +47,7 @@ place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
 eco: $(PNR_DIR)/7_eco.odb
-finish gds: $(PNR_DIR)/7_final.gds
+finish gds: $(PNR_DIR)/6_final.gds
 
 $(PNR_DIR)/sums/floorplan: $(PNR_NETLIST) $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/floorplan.tcl $(PNR_SETUP) $(PNR_NETLIST) $(PNR_SDC))
@@ -94,15 +94,17 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/sums/route
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/eco
 	$(call pnr_run,flow/eco.tcl,7_eco)
 
-$(PNR_DIR)/7_final.gds: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/sums/gds
-	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/7_eco.def -rd gds=$@ \
-	  >$(PNR_DIR)/logs/7_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/7_gds.log; exit 1; }
+# The ECO stage is not yet in the chain: its detailed route stops on pins
+# without access points (DRT-1231), so the GDS and views come from the route.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/gds
+	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/6_route.def -rd gds=$@ \
+	  >$(PNR_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
 # Hand-off views: GDS, LEF, netlist, SDC, and SPEF and Liberty for the slow
 # and fast corners, one session per corner
-views: $(PNR_DIR)/7_final.gds
+views: $(PNR_DIR)/6_final.gds
 	@mkdir -p $(PNR_DIR)/views
-	cp $(PNR_DIR)/7_final.gds $(PNR_DIR)/views/kaweah_rbn.gds
+	cp $(PNR_DIR)/6_final.gds $(PNR_DIR)/views/kaweah_rbn.gds
 	for corner in none slow fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash flow/views.tcl \
 	    >$(PNR_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(PNR_DIR)/logs/views_$$corner.log; exit 1; }; \

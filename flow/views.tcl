@@ -19,7 +19,7 @@ foreach lef $::env(SRAM_LEFS) {
 }
 
 if {$corner eq "none"} {
-  read_db $pnr_dir/7_eco.odb
+  read_db $pnr_dir/6_route.odb
   write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
   write_verilog $view_dir/$top.v
   foreach lib [concat $::env(CELL_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
@@ -39,7 +39,7 @@ set libs [expr {$corner eq "slow" ? [concat $::env(CELL_LIB_SLOW) $::env(SRAM_LI
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $pnr_dir/7_eco.odb
+read_db $pnr_dir/6_route.odb
 
 # The model is written from the clock alone, without the SDC's port delays
 # and drivers: a driving cell on the clock port would be counted into every
