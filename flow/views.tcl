@@ -19,13 +19,12 @@ foreach lef $::env(SRAM_LEFS) {
 }
 
 if {$corner eq "none"} {
-  read_db $pnr_dir/6_route.odb
-  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
-  write_verilog $view_dir/$top.v
   foreach lib [concat $::env(CELL_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
     read_liberty $lib
   }
-  link_design $top
+  read_db $pnr_dir/6_route.odb
+  write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+  write_verilog $view_dir/$top.v
   set ::clock_tree_built 1
   read_sdc $::env(PNR_SDC)
   write_sdc -no_timestamp $view_dir/$top.sdc

@@ -17,25 +17,33 @@ edges, the input logic on the west and the lanes on the east.
 
 ## Targets and results
 
-Figures are from commit `46eb785` (runs/index.rst). The design is **not signed
-off**: no routed database has passed the `signoff` command yet.
+The design is **not signed off**. The first whole run of `signoff` (run
+route-1, runs/route-1.rst) on the routed database of commit `b00e5ea` passed
+22 checks and failed slack, electrical, clocks, antenna and rtl; those stand
+in `signoff/pending` with their figures. Placement figures are from run
+place-6 (runs/loop-timing.rst).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `clk`, slow corner 1.08 V 125 C | 8.333 ns, 250 ps setup uncertainty, 5% derate | placed WNS -0.23 ns, TNS -1.6 ns (ideal clock, placement wires) | run place-6 |
-| Row-position loop, one cycle, no exception | positive slack | +0.11 ns placed | run place-6 |
-| 512x64 read into its capture register | positive slack | +0.38 ns placed (worst column) | run place-6 |
-| Hold, slow and fast corners, 50 ps | no violation | not measured after the tree yet (-0.56 ns before it, macro input hold) | run place-6 |
+| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | -3.33 ns routed (ring macro read into the ring's entry registers, 120 endpoints); -0.23 ns placed | route-1, place-6 |
+| Row-position loop, one cycle, no exception | slack >= 0 | +0.11 ns placed; not on the routed worst-path list | place-6 |
+| Hold, every corner, 50 ps uncertainty | slack >= 0 | -0.22 ns slow, -0.16 ns typical, -0.14 ns fast (ring staging registers into the ring macros' `A_DIN`) | route-1 |
+| Shift mode, 40 ns | slack >= 0 | setup met; hold as in functional mode | route-1 |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 177 pins over slew, 105 over capacitance at slow, all on ring nets | route-1 |
+| Clock slew at typical | 150 ps | 534.5 ps on lane 0's gated leaves, 77 pins | route-1 |
 | Throughput | 4,096 cycles per view | 4,096 | bench, `+test=sustained_workload` |
 | Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | bench, all twelve runs |
-| Size | about 31,000 cells | 28,271 synthesized (LANES = 4) | `make synth` |
-| Outline | 1.6:1 at 54% start utilization | 1.6002:1, 53.85% | `make measure-targets`, run place-6 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 in the flow | `make check-floorplan` |
+| Size | about 31,000 cells | 28,265 synthesized (LANES = 4) | `signoff --only size` |
+| Outline | 1.6:1 at 54% start utilization | 1.6002:1, 53.85%, die 1,941.60 x 1,213.38 um | `make measure-targets`, place-6 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-floorplan`, routing check |
 | Grid layers | Metal5 and TopMetal1 | Metal5 and TopMetal1 | `make check-floorplan` |
-| Static IR drop | 36 mV (3%) per rail | not measured yet | |
-| Scan | full scan, eight chains | 3,047 flops in 8 chains, shift simulated on the placed netlist | `make scan-shift` |
-| Coverage | 90% of lines and branches | passes, with the convex saturation excluded | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | passes, four survivors (below) | `signoff --only mutants` |
+| Static IR drop | 36 mV (3%) per rail | 1.15 mV on VDD, 1.48 mV on VSS, at 31.9 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | route-1 |
+| DRC, LVS | no marker, no mismatch | LVS passes; DRC see runs/route-1.rst | route-1 |
+| Antennas | no violation | 13 nets, worst ratio 243.9 of 200 | route-1 |
+| Scan | full scan, eight chains | 3,047 flops in 8 chains of 380 and 381, shift simulated through every chain | `make scan-shift` |
+| Coverage | 90% of lines and branches | passes, with the convex saturation excluded | route-1 |
+| Mutants | 26 of 30 and 14 of 20 | passes, four survivors (below) | route-1 |
+| Gate-level bench | every run on both netlists | passes | route-1 |
 
 ## Tools and commands
 
@@ -49,7 +57,8 @@ SG13G2 kit under `$PDK_ROOT`.
 | `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, placement, scan stitching |
-| `make cts route gds` | clock tree, routing, GDS |
+| `make cts route gds views` | clock tree, routing, GDS, and the hand-off views (LEF, netlist, SDC, SPEF and Liberty for the slow and fast corners) in `build/pnr/views` |
+| `make eco` | the ECO stage on the routed database (not yet in the chain) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/kaweah_rbn.toml` and the project's own checks |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
@@ -73,9 +82,14 @@ SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- The clock tree, routing, GDS and hand-off views are scripted but have not
-  been run to the end, so no routed timing, hold, IR drop, DRC or LVS figure
-  exists yet. `signoff/pending` lists the checks that are still open.
+- Routed timing: setup misses by 3.33 ns on the ring's prefetch read and
+  hold by 0.22 ns on the ring's staging registers, with the slew and
+  capacitance misses on the same nets; runs/route-1.rst gives the cause. The
+  ECO stage (`flow/eco.tcl`) that should repair them has not yet produced a
+  routed database, so the GDS and views come from the route (`6_route.odb`).
+- The rtl check cannot pair the per-scan registers, which Yosys inferred as a
+  memory; equiv and gatesim pass. Not proved, so open.
+- `signoff/pending` lists every open check with its figure.
 - RTL freeze is not declared yet, since the routed runs may still call for RTL
   changes. The outline that 54% gives on the current netlist is a core of
   1,881.12 x 1,175.58 um in a die of 1,941.60 x 1,213.38 um.
