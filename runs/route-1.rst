@@ -5,14 +5,16 @@ Run route-1 took the place-6 database through the clock tree, routing and
 GDS (``make route gds views``), and ``signoff run signoff/kaweah_rbn.toml -j 12
 --record`` judged it whole, in both modes and at all three corners. The
 router finished with no violation of its own and 13 nets over the antenna
-ratio. The run took about 25 minutes on 12 cores.
+ratio. The run took 48 minutes on 12 cores, most of it in DRC.
 
 Results
 -------
 
 Passed: lock, design, size, structure, bench, coverage, placement,
 crossings, grid, equiv, parasitics, corners, macros, gatesim, exceptions,
-constrained, sdc, power, mutants, ir, routing and lvs.
+constrained, sdc, power, mutants, ir, routing, lvs, drc (48 minutes, without
+the density rules) and goals. The verdict was SIGNOFF FAIL, since the
+pending list was written after the run had started.
 
 Failed, with the tool's own lines::
 

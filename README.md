@@ -19,8 +19,9 @@ edges, the input logic on the west and the lanes on the east.
 
 The design is **not signed off**. The first whole run of `signoff` (run
 route-1, runs/route-1.rst) on the routed database of commit `b00e5ea` passed
-22 checks and failed slack, electrical, clocks, antenna and rtl; those stand
-in `signoff/pending` with their figures. Placement figures are from run
+24 checks, DRC and LVS among them, and failed slack, electrical, clocks,
+antenna and rtl; those stand in `signoff/pending` with their figures, and
+`runs/signoff.csv` holds the run's recorded figures. Placement figures are from run
 place-6 (runs/loop-timing.rst).
 
 | Target (specification) | Limit | Measured | Source |
@@ -38,7 +39,7 @@ place-6 (runs/loop-timing.rst).
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-floorplan`, routing check |
 | Grid layers | Metal5 and TopMetal1 | Metal5 and TopMetal1 | `make check-floorplan` |
 | Static IR drop | 36 mV (3%) per rail | 1.15 mV on VDD, 1.48 mV on VSS, at 31.9 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | route-1 |
-| DRC, LVS | no marker, no mismatch | LVS passes; DRC see runs/route-1.rst | route-1 |
+| DRC, LVS | no marker, no mismatch | both pass (DRC without the density rules, which the configuration does not ask for) | route-1 |
 | Antennas | no violation | 13 nets, worst ratio 243.9 of 200 | route-1 |
 | Scan | full scan, eight chains | 3,047 flops in 8 chains of 380 and 381, shift simulated through every chain | `make scan-shift` |
 | Coverage | 90% of lines and branches | passes, with the convex saturation excluded | route-1 |
