@@ -59,6 +59,24 @@ synthesized one) and gatesim (every bench run on both netlists, from random
 starts) passed, so we take this as a naming fault between the RTL and the
 netlist, not a change of function. It is not proved, and it stays open.
 
+Row-position loop after routing
+-------------------------------
+
+We read the loop's paths from sign-off's final database and slow-corner
+SPEF in OpenROAD, with the functional SDC (``report_checks -from
+u_read_sched_X.z* -to .../A_ADDR*``). The loop meets at every macro and has
+no delay cell on it; hold repair put its buffers ahead of the address
+multiplexers::
+
+   u_view_buffer.u_sram_a_even.u_macro/A_ADDR[6]   required 10.954   arrival 10.553   slack 0.401 (MET)
+   u_view_buffer.u_sram_a_odd.u_macro/A_ADDR[6]    required 10.793   arrival  9.949   slack 0.844 (MET)
+   u_view_buffer.u_sram_b_even.u_macro/A_ADDR[7]   required 10.812   arrival 10.658   slack 0.153 (MET)
+   u_view_buffer.u_sram_b_odd.u_macro/A_ADDR[6]    required 10.757   arrival 10.116   slack 0.641 (MET)
+
+The column A path to ``A_ADDR[6]`` runs through 27 cells from
+``u_read_sched_a.z[3][1]`` to the address multiplexer ``_43749_``
+(``sg13g2_mux2_1``), none of them an ``sg13g2_dlygate*``.
+
 Next steps
 ----------
 

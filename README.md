@@ -27,7 +27,7 @@ place-6 (runs/loop-timing.rst).
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | -3.33 ns routed (ring macro read into the ring's entry registers, 120 endpoints); -0.23 ns placed | route-1, place-6 |
-| Row-position loop, one cycle, no exception | slack >= 0 | +0.11 ns placed; not on the routed worst-path list | place-6 |
+| Row-position loop, one cycle, no exception | slack >= 0 | +0.15 ns routed (worst of the four macros), no delay cell on it | route-1 |
 | Hold, every corner, 50 ps uncertainty | slack >= 0 | -0.22 ns slow, -0.16 ns typical, -0.14 ns fast (ring staging registers into the ring macros' `A_DIN`) | route-1 |
 | Shift mode, 40 ns | slack >= 0 | setup met; hold as in functional mode | route-1 |
 | Slew, capacitance, fanout | Liberty's limits, fanout 8 | 177 pins over slew, 105 over capacitance at slow, all on ring nets | route-1 |
