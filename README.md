@@ -22,7 +22,7 @@ route-1, runs/route-1.rst) on the routed database of commit `b00e5ea` passed
 24 checks, DRC and LVS among them, and failed slack, electrical, clocks,
 antenna and rtl; those stand in `signoff/pending` with their figures, and
 `runs/signoff.csv` holds the run's recorded figures. Placement figures are from run
-place-6 (runs/loop-timing.rst).
+place-6 at commit `46eb785` (runs/loop-timing.rst).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
