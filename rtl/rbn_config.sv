@@ -76,7 +76,12 @@ module rbn_config (
   logic [5:0]  error_set;
   logic        written_clk;
   logic        active_clk;
-  logic [23:0] written [6];
+  logic [23:0] written_chan_start;
+  logic [23:0] written_chan_step;
+  logic [23:0] written_chan_accel;
+  logic [23:0] written_view_start;
+  logic [23:0] written_view_step;
+  logic [23:0] written_view_accel;
 
   // packet decode
   assign opcode = in_data[63:56];
@@ -141,12 +146,34 @@ module rbn_config (
     .gclk        (written_clk)
   );
 
+  // Six named registers, not an array, so that synthesis keeps the RTL's
+  // register names instead of inferring a memory.
   always_ff @(posedge written_clk) begin
-    for (int i = 0; i < 6; i++) begin
-      if (rst) begin
-        written[i] <= 24'd0;
-      end else if (index == 4'(i)) begin
-        written[i] <= in_data[23:0];
+    if (rst) begin
+      written_chan_start <= 24'd0;
+      written_chan_step <= 24'd0;
+      written_chan_accel <= 24'd0;
+      written_view_start <= 24'd0;
+      written_view_step <= 24'd0;
+      written_view_accel <= 24'd0;
+    end else begin
+      if (index == 4'd0) begin
+        written_chan_start <= in_data[23:0];
+      end
+      if (index == 4'd1) begin
+        written_chan_step <= in_data[23:0];
+      end
+      if (index == 4'd2) begin
+        written_chan_accel <= in_data[23:0];
+      end
+      if (index == 4'd3) begin
+        written_view_start <= in_data[23:0];
+      end
+      if (index == 4'd4) begin
+        written_view_step <= in_data[23:0];
+      end
+      if (index == 4'd5) begin
+        written_view_accel <= in_data[23:0];
       end
     end
   end
@@ -170,12 +197,12 @@ module rbn_config (
       view_step <= 24'd0;
       view_accel <= 24'd0;
     end else begin
-      chan_start <= written[0];
-      chan_step <= written[1];
-      chan_accel <= written[2];
-      view_start <= written[3];
-      view_step <= written[4];
-      view_accel <= written[5];
+      chan_start <= written_chan_start;
+      chan_step <= written_chan_step;
+      chan_accel <= written_chan_accel;
+      view_start <= written_view_start;
+      view_step <= written_view_step;
+      view_accel <= written_view_accel;
     end
   end
 

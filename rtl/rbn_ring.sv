@@ -96,8 +96,8 @@ module rbn_ring (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // bound check against the staged half
-  assign slope_end = 26'(signed'(staged_slope)) + 26'(signed'(ring_b_curve)) * 26'sd255;
-  assign offset_end = 26'(signed'(staged_offset)) + 26'(signed'(ring_b_spacing)) * 26'sd31;
+  // The plane-31 ends are registered with the second half, and the compare
+  // acts in the commit cycle, when the staged half has not changed.
   assign slope_ok = ($signed(staged_slope) >= -24'sd16384) && ($signed(staged_slope) <= 24'sd16384) && (slope_end >= -26'sd16384) && (slope_end <= 26'sd16384);
   assign offset_ok = ($signed(staged_offset) >= -24'sd4194304) && ($signed(staged_offset) <= 24'sd4194304) && (offset_end >= -26'sd4194304) && (offset_end <= 26'sd4194304);
 
@@ -107,14 +107,12 @@ module rbn_ring (
       staged <= 1'b0;
       commit <= 1'b0;
       commit_placeholder <= 1'b0;
-      commit_flat <= 1'b0;
       take_pending <= 1'b0;
       sync_pending <= 1'b0;
       sync_count <= 9'd0;
     end else begin
       commit <= ring_b_valid | (ring_a_valid & staged);
       commit_placeholder <= ring_a_valid | ~staged;
-      commit_flat <= ~(slope_ok & offset_ok);
       if (ring_a_valid) begin
         staged <= 1'b1;
       end else if (ring_b_valid) begin
@@ -155,12 +153,18 @@ module rbn_ring (
       pair_curve <= 16'd0;
       pair_weight <= 12'd0;
       pair_spacing <= 20'd0;
+      slope_end <= 26'sd0;
+      offset_end <= 26'sd0;
     end else begin
       pair_curve <= ring_b_curve;
       pair_weight <= ring_b_weight;
       pair_spacing <= ring_b_spacing;
+      slope_end <= 26'(signed'(staged_slope)) + 26'(signed'(ring_b_curve)) * 26'sd255;
+      offset_end <= 26'(signed'(staged_offset)) + 26'(signed'(ring_b_spacing)) * 26'sd31;
     end
   end
+
+  assign commit_flat = ~(slope_ok & offset_ok);
 
   // commit and prefetch access
   assign full = count[8];

@@ -117,11 +117,13 @@ module rbn_wedge (
         row[i] <= 4'd0;
         chan[i] <= 8'd0;
       end
+      row_start <= 1'b1;
       pair <= '0;
       last <= '0;
     end else begin
       row[0] <= word_row;
       chan[0] <= word_chan;
+      row_start <= (word_chan == 8'd0);
       for (int i = 1; i < STAGES; i++) begin
         row[i] <= row[i-1];
         chan[i] <= chan[i-1];
@@ -147,7 +149,8 @@ module rbn_wedge (
   end
 
   // weight recurrences, one channel ahead
-  assign row_start = (chan[0] == 8'd0);
+  // row_start is registered beside chan[0] rather than decoded from it, so the
+  // weight mux ahead of the stage 1 multipliers does not wait for the compare.
   assign chan_weight_base = row_start ? chan_start : chan_acc;
   assign chan_weight_delta = row_start ? chan_step : chan_delta;
   assign view_weight_base = row_start ? view_start : view_acc;
