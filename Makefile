@@ -56,8 +56,10 @@ early: $(PNR_DIR)/4_place.odb
 ci:
 	bash .ci/run
 
+SIGNOFF_JOBS ?= 12
+
 signoff: views
-	signoff run $(CONFIG); status=$$?; $(MAKE) own-checks own-checks-bad || status=1; exit $$status
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; $(MAKE) own-checks own-checks-bad || status=1; exit $$status
 
 # Own sign-off scripts, results under build/checks
 CHECKS_DIR := build/checks

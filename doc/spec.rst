@@ -553,9 +553,13 @@ Placement
 The view-buffer macros form a quad around one west-to-east channel. The even
 macros sit in the north row in orientation R0, pins facing south, and the odd
 macros in the south row in MX, pins facing north. Pair A is the west column and
-pair B the east column, with a north-south street of 40 um between them, so
-the quad is 2 * 784.48 + 40 = 1,608.96 um wide. The address pins of the two
-columns are 784.48 + 40 = 824.48 um apart.
+pair B the east column, with a north-south street of 80 um between them, so
+the quad is 2 * 784.48 + 80 = 1,648.96 um wide. The address pins of the two
+columns are 784.48 + 80 = 864.48 um apart. The street carries the ring words,
+about 100 nets each way and the clock to the ring macros, on Metal2 and
+Metal4. A 40 um street gave too few tracks for them at the router's layer
+adjustments, and the router took them round the macros on Metal5 (run
+route-1).
 
 The channel holds the write registers and the read capture registers in rows
 along both pin edges. Each column's read scheduler sits in the channel between
@@ -591,7 +595,7 @@ A_cell the synthesized standard-cell area::
 
 As a planning estimate, 31,000 cells of 16 um^2 on average give A_cell =
 496,000 um^2, A_core = 2.376 mm^2, W = 1,950 um and H = 1,218 um. The quad
-leaves W - 1,609 um (341 um in the estimate) for the west strip and the east
+leaves W - 1,649 um (301 um in the estimate) for the west strip and the east
 lanes. The four macro rows take 2 * 118.78 + 2 * 191.34 = 620.24 um of height,
 and the rest (598 um in the estimate) is the central channel and the two ring
 pin channels.

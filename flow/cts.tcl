@@ -75,16 +75,31 @@ proc ungated_leaves {root_net} {
   return $leaves
 }
 
+# Registers on each A_DOUT net, directly or behind one gate (the ring's
+# entry registers have their synchronous reset ahead of D)
 proc capture_flops {macro} {
   set flops {}
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    set nets [list [$iterm getNet]]
     foreach load [[$iterm getNet] getITerms] {
       set inst [$load getInst]
-      if {$inst ne $macro && ![$load isOutputSignal] && [[$inst getMaster] isSequential]} {
-        lappend flops $inst
+      if {$inst ne $macro && ![$load isOutputSignal] && ![[$inst getMaster] isSequential]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst ne $macro && ![$load isOutputSignal] && [[$inst getMaster] isSequential]} {
+          lappend flops $inst
+        }
       }
     }
   }

@@ -63,11 +63,36 @@ foreach column {a b} {
   puts "loop region $column: [dict size $members] cells around ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}])"
 }
 
+# North and south strips
+# Global placement keeps out of the strips beyond the quad rows. Left open,
+# it spread lanes and sequencer there, and every such net then crossed a
+# macro row through the street or round its end, so the router took the
+# ring words 1.5 mm round the macros over Metal5 (run route-1). The strips'
+# rows are taken out for global placement alone, since a placement blockage
+# breaks the density of the loop regions (GPL-0305), and come back for repair
+# and legalization, which need them for buffers and diodes at the ring pins.
+set block [ord::get_db_block]
+set even_top [[[find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_a_even] getBBox] yMax]
+set odd_bottom [[[find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_a_odd] getBBox] yMin]
+set strip_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $even_top || [$box yMax] <= $odd_bottom} {
+    lappend strip_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+      [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+    odb::dbRow_destroy $row
+  }
+}
+puts "place: [llength $strip_rows] strip rows out for global placement"
+
 # Global placement
-# The core is mostly macro, and the free rows end up about a third full.
-# A target density of 0.6 keeps each unit's cells together instead of
+# A target density of 0.65 keeps each unit's cells together instead of
 # spreading them over the whole channel.
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+
+foreach row $strip_rows {
+  odb::dbRow_create $block {*}$row
+}
 
 # The regions have served global placement. Legalization crashes with
 # regions present (a fault in the detailed placer's padding check), so they

@@ -51,19 +51,54 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $pnr_dir/reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+
+# Repair on the global route
+# The clock stage repaired on placement wires, which miss every detour, so
+# slew, setup and hold are repaired again on the routed wires. Setup repair
+# holds scan_en low, since left free its long net shows up as a gating check
+# on every clock gate's test enable. Buffer removal stays off, because it
+# merges nets that the global router still holds (GRT-0013).
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 
 # Fill
 # The fill goes in after antenna repair, whose diodes need free sites. Decap
 # cells stay out, since the kit's decaps break spacing after routing.
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 detailed_placement
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_masters
 global_connect
 check_placement
 
 # Detailed route
 detailed_route \
   -output_drc $pnr_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas left by the detailed route get diodes and a second route
+if {[check_antennas] > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  detailed_placement
+  filler_placement $fill_masters
+  global_connect
+  check_placement
+  detailed_route \
+    -output_drc $pnr_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $pnr_dir/reports/6_antenna.rpt
 
 save_stage 6_route.odb

@@ -55,7 +55,7 @@ proc rect_um {box} {
 # Targets
 set target_utilization 0.54
 set target_aspect 1.6
-set target_street 40.0
+set target_street 80.0
 set keep_out_side 20.0
 set keep_out_pin_edge 5.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
