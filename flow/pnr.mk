@@ -94,8 +94,9 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/sums/route
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/eco
 	$(call pnr_run,flow/eco.tcl,7_eco)
 
-# The ECO stage is not yet in the chain: its detailed route stops on pins
-# without access points (DRT-1231), so the GDS and views come from the route.
+# The ECO stage (make eco) repairs on an extraction of the routed wires and
+# routes the design again. It stays out of the chain until sign-off has
+# judged its result, so the GDS and views come from the route.
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/gds
 	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/6_route.def -rd gds=$@ \
 	  >$(PNR_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/6_gds.log; exit 1; }

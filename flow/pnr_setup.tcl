@@ -43,10 +43,13 @@ proc set_signal_layers {} {
   set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock Metal3-$signal_top_layer
 }
 
+# Databases from the clock stage on have a tree, so the constraints are read
+# with propagated clocks there.
 proc load_stage {database} {
   global pnr_dir
   read_kit_views
   read_db $pnr_dir/$database
+  set ::clock_tree_built [regexp {^[5-9]_} $database]
   read_flow_sdc
   set_layout_rc
   set_signal_layers
