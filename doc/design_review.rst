@@ -129,8 +129,8 @@ the architecture was changed for each. Bench runs are named by their plusargs.
        ``A_ADDR``.
      - Full sign-off run, hold at every corner, and a timing report excerpt
        in the run record showing no delay cell on the loop path (run
-       route-1: no delay cell on the loop; hold still misses by up to
-       0.22 ns on the ring macros' ``A_DIN``, listed as open)
+       route-4: hold met in both modes at every corner, and no delay cell
+       on the loop, runs/route-4.rst)
    * - 12
      - The two columns' address pins are 824 um apart. A central recurrence
        reached the far column over about 560 um, and ``A_ADDR`` setup at that
@@ -139,7 +139,8 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - One read scheduler per column, beside its address pins. Only the
        active one runs.
      - Routed timing at the slow corner, with the loop's worst path in the
-       run record (run route-1: +0.15 to +0.84 ns at the four macros)
+       run record (run route-4, runs/route-4.rst). The street is now 80 um,
+       so the pins are 864 um apart.
 
 A second review of the architecture
 ===================================

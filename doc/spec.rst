@@ -600,19 +600,20 @@ lanes. The four macro rows take 2 * 118.78 + 2 * 191.34 = 620.24 um of height,
 and the rest (598 um in the estimate) is the central channel and the two ring
 pin channels.
 
-The netlist of run place-6 (runs/index.rst) gives these figures, measured on
-its floorplan database by ``make measure-targets``. The core is placed 30.24 um
-inside the die on the west and east (63 sites of 0.48 um) and 18.9 um on the
-north and south (5 rows).
+The frozen netlist (run place-9, runs/index.rst) gives these figures,
+measured on its floorplan database by ``make measure-targets``. The core is
+placed 30.24 um inside the die on the west and east (63 sites of 0.48 um) and
+18.9 um on the north and south (5 rows).
 
 =========================  ======================
 Figure                     Value
 =========================  ======================
-A_cell (synthesized)       403,994 um2
-Starting utilization       53.85%
+A_cell (synthesized)       407,222 um2
+Starting utilization       53.99%
 Core width W               1,881.12 um
 Core height H              1,175.58 um
 Die                        1,941.60 x 1,213.38 um
+Die area                   2,355,899 um2
 =========================  ======================
 
 Power and routing

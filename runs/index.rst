@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
-before the tree) and the fast corner for hold, except route-1 and eco-1,
-whose figures are signoff's (extracted parasitics, worst hold over the
-corners). The cts-6 figures are the flow's own estimates. WNS and
-TNS are in ns, cell area in um2 without macros. Overflow is the global-route
-estimate. The records below explain the runs that decided something.
+before the tree) and the fast corner for hold. The figures of route-1,
+route-2, route-4 and eco-1 are signoff's (extracted parasitics, worst hold
+over the corners). The cts rows are the flow's own estimates, route-3 gives
+the flow's repair on the global route, and eco-2 the flow's own extraction.
+WNS and TNS are in ns, cell area in um2 without macros and fill. Overflow is
+the global-route estimate. The records below explain the runs that decided
+something.
 
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 Run        Stage       WNS      TNS      Hold WNS  Overflow  DRC   Cell area     Note
@@ -21,6 +23,14 @@ cts-6      clock tree  -0.60    -1.8     +0.02     n/a       n/a   559,022      
 route-1    sign-off    -3.33    -106.6   -0.22     0         0     561,706       first route, whole signoff run
 eco-1      ECO         -2.70    -24.2    -0.17     0         n/a   570,582       repair and new route, partial run
 place-7    placement   -1.18    -30.7    -0.46     n/a       n/a   541,005       ring pin-channel regions, reverted
+place-8    placement   -0.22    -1.3     -0.43     0         n/a   519,446       80 um street, strips out of GPL
+cts-8      clock tree  -0.86    -7.0     +0.05     n/a       n/a   556,665       tree and repair on place-8
+place-9    placement   -0.10    -0.3     -0.45     0         n/a   513,863       row start and bound sums registered
+cts-9      clock tree  -0.31    -1.0     +0.05     n/a       n/a   550,884       tree and repair on place-9
+route-2    sign-off    -0.51    -0.6     -0.022    0         0     n/a           route of cts-9, ideal-clock repair, partial run
+route-3    global rt.  -1.03    -31.0    n/a       0         n/a   n/a           capacitance scaled per corner, stopped
+eco-2      ECO         -0.62    -3.8     0.00      0         n/a   559,409       on route-2, flow's extraction, not judged
+route-4    sign-off    -0.46    -0.5     +0.023    0         0     560,015       make signoff from a clean checkout
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -36,6 +46,9 @@ Records
    route-1
    eco-1
    place-7
+   route-2
+   eco-2
+   route-4
 
-.. image:: place-6.png
-   :alt: Placed design, run place-6
+.. image:: route-4.png
+   :alt: Routed design, run route-4

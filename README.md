@@ -9,42 +9,51 @@ tilted planes with four lanes, so that the backprojector on its east edge gets
 8,192 plane samples per view. A ring of per-view plane parameters in two
 256x64 SRAMs is refilled by packets in the input stream.
 
-![Placed design, run place-6](runs/place-6.png)
+![Routed design, run route-4](runs/route-4.png)
 
-The picture is the placed database of run place-6: the four view-buffer
+The picture is the routed database of run route-4: the four view-buffer
 macros around the central channel, the ring macros at the north and south
-edges, the input logic on the west and the lanes on the east.
+edges with their words in the 80 um street between the columns, the input
+logic on the west and the lanes on the east.
 
 ## Targets and results
 
-The design is **not signed off**. The first whole run of `signoff` (run
-route-1, runs/route-1.rst) on the routed database of commit `b00e5ea` passed
-24 checks, DRC and LVS among them, and failed slack, electrical, clocks,
-antenna and rtl; those stand in `signoff/pending` with their figures, and
-`runs/signoff.csv` holds the run's recorded figures. Placement figures are from run
-place-6 at commit `46eb785` (runs/loop-timing.rst).
+The design is **not signed off**. Run route-4 is `make signoff` from a clean
+checkout of commit `0b5e519`: synthesis, the flow to GDS and the hand-off
+views, the whole `signoff run` in both modes at every corner, and the own
+checks (runs/route-4.rst). Sign-off passed every check except slack,
+electrical, antenna and rtl, which stand in `signoff/pending` with their
+figures; `runs/signoff.csv` holds the run's recorded figures.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | -3.33 ns routed (ring macro read into the ring's entry registers, 120 endpoints); -0.23 ns placed | route-1, place-6 |
-| Row-position loop, one cycle, no exception | slack >= 0 | +0.15 ns routed (worst of the four macros), no delay cell on it | route-1 |
-| Hold, every corner, 50 ps uncertainty | slack >= 0 | -0.22 ns slow, -0.16 ns typical, -0.14 ns fast (ring staging registers into the ring macros' `A_DIN`) | route-1 |
-| Shift mode, 40 ns | slack >= 0 | setup met; hold as in functional mode | route-1 |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | 177 pins over slew, 105 over capacitance at slow, all on ring nets | route-1 |
-| Clock slew at typical | 150 ps | 534.5 ps on lane 0's gated leaves, 77 pins | route-1 |
+| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | -0.46 ns on one endpoint (`u_read_sched_a.z` to `u_view_buffer.group_up[1]`); every other endpoint met | route-4 |
+| Row-position loop, one cycle, no exception | slack >= 0 | met at sign-off; +0.36 to +0.95 ns at the four macros without the 5% derate, no delay cell on it | route-4 |
+| Hold, every corner, 50 ps uncertainty | slack >= 0 | met in both modes at every corner | route-4 |
+| Shift mode, 40 ns | slack >= 0 | met | route-4 |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | slew and fanout met; 2 pins over capacitance (348.7 fF of 300 on a placement buffer, 66.3 fF of 64 on a macro output) | route-4 |
+| Clock slew at typical | 150 ps | met | route-4 |
 | Throughput | 4,096 cycles per view | 4,096 | bench, `+test=sustained_workload` |
 | Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | bench, all twelve runs |
-| Size | about 31,000 cells | 28,265 synthesized (LANES = 4) | `signoff --only size` |
-| Outline | 1.6:1 at 54% start utilization | 1.6002:1, 53.85%, die 1,941.60 x 1,213.38 um | `make measure-targets`, place-6 |
+| Size | about 31,000 cells | 27,412 by the size check, 28,625 synthesized with buffers (LANES = 4) | route-4 |
+| Outline | 1.6:1 at 54% start utilization | 1.6002:1, 53.99%, die 1,941.60 x 1,213.38 um | `make measure-targets`, route-4 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-floorplan`, routing check |
 | Grid layers | Metal5 and TopMetal1 | Metal5 and TopMetal1 | `make check-floorplan` |
-| Static IR drop | 36 mV (3%) per rail | 1.15 mV on VDD, 1.48 mV on VSS, at 31.9 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | route-1 |
-| DRC, LVS | no marker, no mismatch | both pass (DRC without the density rules, which the configuration does not ask for) | route-1 |
-| Antennas | no violation | 13 nets, worst ratio 243.9 of 200 | route-1 |
-| Scan | full scan, eight chains | 3,047 flops in 8 chains of 380 and 381, shift simulated through every chain | `make scan-shift` |
-| Coverage | 90% of lines and branches | passes, with the convex saturation excluded | route-1 |
-| Mutants | 26 of 30 and 14 of 20 | passes, four survivors (below) | route-1 |
-| Gate-level bench | every run on both netlists | passes | route-1 |
+| Static IR drop | 36 mV (3%) per rail | 1.19 mV (0.10%) on VDD, 0.91 mV (0.08%) on VSS, at 29.95 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | route-4 |
+| DRC, LVS | no marker, no mismatch | DRC passes (862 rules, 0 markers, without the density rules, which the configuration does not ask for); LVS passes | route-4 |
+| Antennas | no violation | 2 nets, worst ratio 527.4 of 200 | route-4 |
+| Scan | full scan, eight chains | 3,099 flops in 8 chains of 387 and 388, shift simulated through every chain | `make scan-shift` |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with the convex saturation excluded | route-4 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught, three survivors (below) | route-4 |
+| Gate-level bench | every run on both netlists | passes | route-4 |
+
+## RTL freeze
+
+The RTL has been frozen since commit `a7a3567`. At 54% start utilization its
+synthesized netlist (407,222 um2 of cells and 786,771 um2 of macros) gives a
+core of 1,881.12 x 1,175.58 um (2,211,407 um2) in a die of 1,941.60 x
+1,213.38 um (2,355,899 um2), measured by `make measure-targets` on the
+floorplan of run route-4. These are the outline figures for the targets.
 
 ## Tools and commands
 
@@ -59,7 +68,7 @@ SG13G2 kit under `$PDK_ROOT`.
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, placement, scan stitching |
 | `make cts route gds views` | clock tree, routing, GDS, and the hand-off views (LEF, netlist, SDC, SPEF and Liberty for the slow and fast corners) in `build/pnr/views` |
-| `make eco` | the ECO stage on the routed database (not yet in the chain) |
+| `make eco` | the ECO stage on the routed database, kept out of the chain (below) |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/kaweah_rbn.toml` and the project's own checks |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
@@ -83,26 +92,36 @@ SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- Routed timing: setup misses by 3.33 ns on the ring's prefetch read and
-  hold by 0.22 ns on the ring's staging registers, with the slew and
-  capacitance misses on the same nets; runs/route-1.rst gives the cause. The
-  ECO stage (`flow/eco.tcl`) that should repair them has not yet produced a
-  routed database, so the GDS and views come from the route (`6_route.odb`).
-- The rtl check cannot pair the per-scan registers, which Yosys inferred as a
-  memory; equiv and gatesim pass. Not proved, so open.
+- Setup misses by 0.46 ns on one endpoint, `u_read_sched_a.z[3][22]` to
+  `u_view_buffer.group_up[1]` (the row-above flags of the held group). Two
+  small gates on it drive 82 fF and 109 fF of routed wire. The route stage's
+  repair on global-route wires saw this path as met, and the extraction is
+  about 0.5 ns slower there (runs/route-4.rst).
+- Two nets are over the antenna ratio (527.4 and 316.2 of 200) and two pins
+  over their capacitance limit (348.7 fF of 300, 66.3 fF of 64), after the
+  route stage's antenna passes and repair.
+- The rtl check reports 68 registers: synthesis merged registers that always
+  hold equal values (the sign copies of `plane_d`, `plane_z` and `step`, and
+  wedge row bits), so 60 have no partner, and by our reading the 8 reported
+  as different read such registers. Equiv and gatesim pass. Not proved, so
+  open. Keeping the copies apart in synthesis is the next step.
+- The ECO stage (`make eco`) repairs on an extraction of the routed wires
+  but must route the whole design again, since the detailed router stops on
+  the first route's pin patches when it is given a routed database
+  (DRT-1010). On route-2 it moved setup only from -0.73 to -0.62 ns by its
+  own extraction (runs/eco-2.rst), so it stays out of the chain, and the GDS
+  and views come from the route stage.
 - `signoff/pending` lists every open check with its figure.
-- RTL freeze is not declared yet, since the routed runs may still call for RTL
-  changes. The outline that 54% gives on the current netlist is a core of
-  1,881.12 x 1,175.58 um in a die of 1,941.60 x 1,213.38 um.
 - Mutant survivors: a capture register's clock-gate enable held at 1 (the
   macro's output holds between reads, so the register reloads the same word),
-  the same gate's enable term `read_done[3] | rst` held at 1, lane 3's
-  `valid_h` reset value inverted (it only opens lane 3's clock gate during
-  reset), and `row_next[0] == TOP_ROW` held at 0 in column A (the extra read
-  then repeats row 14 of the even bank into a register whose word is not
+  lane 3's `valid_h` reset value inverted (it only opens lane 3's clock gate
+  during reset), and `row_next[0] == TOP_ROW` held at 0 in column A (the extra
+  read then repeats row 14 of the even bank into a register whose word is not
   used). By our reading of the RTL none of them can change an output; this
   is reasoning, not a proof.
 - The kit ships the SRAMs' fast view at -55 C only; it stands in for the
   fast corner at -40 C.
+- IR drop is measured with every TopMetal1 supply pin as a source, not with
+  the chip's bump positions, which the block does not know.
 - The scan chains have no lockup latches and ignore clock-gate domains; the
-  shift simulation passes on the placed netlist with an ideal clock only.
+  shift simulation runs on the routed netlist with an ideal clock.
