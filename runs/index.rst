@@ -3,12 +3,12 @@ Runs
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
-route-2, route-4 and eco-1 are signoff's (extracted parasitics, worst hold
-over the corners). The cts rows are the flow's own estimates, route-3 gives
-the flow's repair on the global route, and eco-2 the flow's own extraction.
-WNS and TNS are in ns, cell area in um2 without macros and fill. Overflow is
-the global-route estimate. The records below explain the runs that decided
-something.
+route-2, route-4, route-5 and eco-1 are signoff's (extracted parasitics,
+worst hold over the corners). The cts rows are the flow's own estimates,
+route-3 gives the flow's repair on the global route, and eco-2 the flow's
+own extraction. WNS and TNS are in ns, cell area in um2 without macros and
+fill. Overflow is the global-route estimate. The records below explain the
+runs that decided something.
 
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 Run        Stage       WNS      TNS      Hold WNS  Overflow  DRC   Cell area     Note
@@ -31,6 +31,7 @@ route-2    sign-off    -0.51    -0.6     -0.022    0         0     n/a          
 route-3    global rt.  -1.03    -31.0    n/a       0         n/a   n/a           capacitance scaled per corner, stopped
 eco-2      ECO         -0.62    -3.8     0.00      0         n/a   559,409       on route-2, flow's extraction, not judged
 route-4    sign-off    -0.46    -0.5     +0.023    0         0     560,015       make signoff from a clean checkout
+route-5    sign-off    -0.43    -0.4     +0.032    0         n/a   n/a           route-4's tree, 0.4 ns margin, partial run
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.

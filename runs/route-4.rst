@@ -59,9 +59,14 @@ Two small gates on it drive long routed nets::
 The first net runs 300 um across the loop region, from x = 374 to 674 um.
 The route stage's repair on global-route wires judged the path as met, so
 the extracted wires are about 0.5 ns slower there than the estimate. The same
-path was the worst in route-2. Setup repair with a larger margin on the
-global route, or the ECO stage once it can keep the route, are the next
-steps.
+path was the worst in route-2. A trial of the route stage on the same tree
+database with a setup margin of 0.4 ns in place of 0.1 (run route-5, a
+scratch copy of ``flow/route.tcl``, not committed) ended the global-route
+repair at +0.134 ns and left this path at -0.43 ns in sign-off, with the
+same two capacitance misses and no antenna miss. So the margin is not the
+cause: the estimate does not see the path as critical at all. Sizing the
+two drivers on the extracted wires, in an ECO that keeps the route, is the
+next step.
 
 Row-position loop
 -----------------
