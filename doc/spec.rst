@@ -600,20 +600,29 @@ lanes. The four macro rows take 2 * 118.78 + 2 * 191.34 = 620.24 um of height,
 and the rest (598 um in the estimate) is the central channel and the two ring
 pin channels.
 
-The frozen netlist (run place-9, runs/index.rst) gives these figures,
-measured on its floorplan database by ``make measure-targets``. The core is
-placed 30.24 um inside the die on the west and east (63 sites of 0.48 um) and
-18.9 um on the north and south (5 rows).
+The outline was derived once, from the netlist frozen at RTL freeze (run
+place-9, runs/index.rst), whose cells cover A_cell = 407,222 um2 without the
+buffers that ABC leaves::
+
+   A_core = (407,222 + 786,771) / 0.54 = 2,211,098 um^2
+   H      = sqrt(2,211,098 / 1.6) = 1,175.6 um  ->  311 rows of 3.78 um = 1,175.58 um
+   W      = 1.6 * 1,175.58 = 1,880.9 um       ->  3,919 sites of 0.48 um = 1,881.12 um
+
+The core is placed 30.24 um inside the die on the west and east (63 sites)
+and 18.90 um on the north and south (5 rows), so the die keeps the 1.6:1
+ratio. The floorplan script takes these sizes as fixed values, because any
+later synthesis would otherwise move the outline. ``make measure-targets``
+still measures the starting utilization of each new netlist, and
+``make check-floorplan`` holds the placed design to the sizes below.
 
 =========================  ======================
 Figure                     Value
 =========================  ======================
-A_cell (synthesized)       407,222 um2
-Starting utilization       53.99%
 Core width W               1,881.12 um
 Core height H              1,175.58 um
 Die                        1,941.60 x 1,213.38 um
 Die area                   2,355,899 um2
+Starting utilization       53.99% (place-9)
 =========================  ======================
 
 Power and routing

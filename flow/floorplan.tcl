@@ -25,9 +25,22 @@ proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-6) * $grid}]
 }
 
-# Synthesized area
-# The buffers that ABC leaves are removed first and counted out, since
-# placement repair buffers by distance anyway.
+# Outline
+# The outline was fixed at RTL freeze from the synthesized area at 54% and
+# 1.6:1 (doc/spec.rst, Floorplan). The margins keep the same ratio, so the
+# die has it too: 5 rows (18.90 um) and 63 sites (30.24 um). The start
+# utilization is still measured, without the buffers that ABC leaves.
+set core_width 1881.12
+set core_height 1175.58
+set margin_y [expr {5 * $row_height}]
+set margin_x [expr {63 * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
 remove_buffers
 set cell_area 0.0
 set macro_area 0.0
@@ -40,26 +53,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# Outline
-# The core holds the synthesized cells and the six macros at 54% and is
-# 1.6 times as wide as it is tall. The margins keep the same ratio, so the
-# die has it too: 5 rows (18.90 um) and 63 sites (30.24 um).
-set utilization 0.54
-set aspect 1.6
-set margin_y [expr {5 * $row_height}]
-set margin_x [expr {63 * $site_width}]
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_target / $aspect)}] $row_height]
-set core_width [snap [expr {$aspect * $core_height}] $site_width]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

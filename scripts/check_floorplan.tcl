@@ -55,6 +55,8 @@ proc rect_um {box} {
 # Targets
 set target_utilization 0.54
 set target_aspect 1.6
+set target_core {1881.12 1175.58}
+set target_die {1941.60 1213.38}
 set target_street 80.0
 set keep_out_side 20.0
 set keep_out_pin_edge 5.0
@@ -63,10 +65,10 @@ set grid_wire_layers {Metal1 Metal5 TopMetal1}
 set chain_count 8
 
 # Flow settings
-check "setting utilization" [near [setting flow/floorplan.tcl utilization] $target_utilization 1e-9] \
-  "floorplan.tcl sets [setting flow/floorplan.tcl utilization]"
-check "setting aspect" [near [setting flow/floorplan.tcl aspect] $target_aspect 1e-9] \
-  "floorplan.tcl sets [setting flow/floorplan.tcl aspect]"
+set core_setting [list [setting flow/floorplan.tcl core_width] [setting flow/floorplan.tcl core_height]]
+check "setting core" [expr {[near [lindex $core_setting 0] [lindex $target_core 0] 1e-9] &&
+                            [near [lindex $core_setting 1] [lindex $target_core 1] 1e-9]}] \
+  "floorplan.tcl sets [join $core_setting { x }] um"
 check "setting street" [near [setting flow/floorplan.tcl street] $target_street 1e-9] \
   "floorplan.tcl sets [setting flow/floorplan.tcl street]"
 set top_layer [setting flow/pnr_setup.tcl signal_top_layer]
@@ -110,6 +112,13 @@ set block [$chip getBlock]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 check "outline kept" [expr {[rect_um $die] eq $floorplan_die}] "die [rect_um $die]"
+set core_size [list [um [$core dx]] [um [$core dy]]]
+set die_size [list [um [$die dx]] [um [$die dy]]]
+check "outline frozen" [expr {[near [lindex $core_size 0] [lindex $target_core 0] 0.001] &&
+                              [near [lindex $core_size 1] [lindex $target_core 1] 0.001] &&
+                              [near [lindex $die_size 0] [lindex $target_die 0] 0.001] &&
+                              [near [lindex $die_size 1] [lindex $target_die 1] 0.001]}] \
+  "core [join $core_size { x }] um, die [join $die_size { x }] um"
 set core_aspect [expr {double([$core dx]) / [$core dy]}]
 set die_aspect [expr {double([$die dx]) / [$die dy]}]
 check "aspect" [expr {[near $core_aspect $target_aspect 0.016] && [near $die_aspect $target_aspect 0.016]}] \

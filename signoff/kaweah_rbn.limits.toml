@@ -82,3 +82,10 @@ max = 19
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: 1.6:1 at 54% start utilization,
+# die 1,941.60 x 1,213.38 um
+[[goal]]
+figure = "die_area_um2"
+min = 2355000
+max = 2357000
