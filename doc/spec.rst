@@ -336,11 +336,14 @@ This is the one-channel recurrence taken four steps. At the start of a plane,
                                   z_p(3) = z_p(0) + 3*S + 3*A
    D(j) = z(j+4) - z(j) = 4*S + (4j + 6)*A
 
-The sequencer forms S, 2S + A, 3S + 3A, the four D(j) and 16A once per view
-from the ring entry, and z_p(0) by adding P once per plane. It holds them in
+The sequencer forms S, 2S + A, 3S + 3A and the four D(j) once per view from
+the ring entry, and z_p(0) by adding P once per plane. It holds them in
 preload registers, and the recurrence registers load them in the cycle after a
-plane's last group. All sums are modulo 2^24. The bounds keep the true values
-within range, so the modular results are exact.
+plane's last group. A and P are held at their ring widths (16 and 20 bits) and
+sign-extended after the register. Each column holds A the same way and forms
+16A from it by wiring, so no register is a copy of a sign bit. All sums are
+modulo 2^24. The bounds keep the true values within range, so the modular
+results are exact.
 
 Rows and banks
 --------------

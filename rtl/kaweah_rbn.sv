@@ -78,7 +78,7 @@ module kaweah_rbn #(
   logic        issue_column;
   logic [95:0] plane_z;
   logic [95:0] plane_d;
-  logic [23:0] plane_step;
+  logic [15:0] plane_curve;
   logic [11:0] weight;
 
   logic        read_even_a;
@@ -269,7 +269,7 @@ module kaweah_rbn #(
     .issue_column  (issue_column),
     .plane_z       (plane_z),
     .plane_d       (plane_d),
-    .plane_step    (plane_step),
+    .plane_curve   (plane_curve),
     .weight        (weight)
   );
 
@@ -282,7 +282,7 @@ module kaweah_rbn #(
     .group        (group),
     .plane_z      (plane_z),
     .plane_d      (plane_d),
-    .plane_step   (plane_step),
+    .plane_curve  (plane_curve),
     .read_even    (read_even_a),
     .read_odd     (read_odd_a),
     .addr_even    (addr_even_a),
@@ -301,7 +301,7 @@ module kaweah_rbn #(
     .group        (group),
     .plane_z      (plane_z),
     .plane_d      (plane_d),
-    .plane_step   (plane_step),
+    .plane_curve  (plane_curve),
     .read_even    (read_even_b),
     .read_odd     (read_odd_b),
     .addr_even    (addr_even_b),

@@ -35,7 +35,7 @@ module rbn_plane_seq (
   // plane start values
   output logic [95:0]  plane_z,
   output logic [95:0]  plane_d,
-  output logic [23:0]  plane_step,
+  output logic [15:0]  plane_curve,
   output logic [11:0]  weight
 );
 
@@ -50,8 +50,10 @@ module rbn_plane_seq (
   logic        view_last;
   logic        start;
   logic [23:0] slope;
-  logic [23:0] curve;
-  logic [23:0] spacing;
+  logic [15:0] curve;
+  logic [19:0] spacing;
+  logic [23:0] curve_wide;
+  logic [23:0] spacing_wide;
   logic [23:0] slope_curve;
 
   // run control
@@ -109,10 +111,15 @@ module rbn_plane_seq (
   end
 
   assign issue = |active_a;
-  assign plane_step = {curve[19:0], 4'b0000};
+  assign plane_curve = curve;
   assign issue_column = column;
 
   // plane start values
+  // Curvature and spacing are held at their ring widths and sign-extended
+  // after the register, so that no flop is a copy of another.
+  assign curve_wide = {{8{curve[15]}}, curve};
+  assign spacing_wide = {{4{spacing[19]}}, spacing};
+
   rbn_clock_gate u_gate (
     .clk         (clk),
     .enable      (entry_valid | derive | (issue & plane_first) | rst),
@@ -124,13 +131,13 @@ module rbn_plane_seq (
     if (entry_valid) begin
       plane_z[23:0] <= entry_offset;
       slope <= entry_slope;
-      curve <= {{8{entry_curve[15]}}, entry_curve};
+      curve <= entry_curve;
       slope_curve <= entry_slope + {{8{entry_curve[15]}}, entry_curve};
-      spacing <= {{4{entry_spacing[19]}}, entry_spacing};
+      spacing <= entry_spacing;
       weight <= entry_weight;
     end else if (issue && plane_first) begin
       for (int j = 0; j < 4; j++) begin
-        plane_z[24*j +: 24] <= plane_z[24*j +: 24] + spacing;
+        plane_z[24*j +: 24] <= plane_z[24*j +: 24] + spacing_wide;
       end
     end
 
@@ -139,10 +146,10 @@ module rbn_plane_seq (
       plane_z[47:24] <= plane_z[23:0] + slope;
       plane_z[71:48] <= plane_z[23:0] + slope + slope_curve;
       plane_z[95:72] <= plane_z[23:0] + slope_curve + {slope_curve[22:0], 1'b0};
-      plane_d[23:0] <= {slope_curve[21:0], 2'b00} + {curve[22:0], 1'b0};
-      plane_d[47:24] <= {slope_curve[21:0], 2'b00} + {curve[22:0], 1'b0} + {curve[21:0], 2'b00};
-      plane_d[71:48] <= {slope_curve[21:0], 2'b00} + {curve[22:0], 1'b0} + {curve[20:0], 3'b000};
-      plane_d[95:72] <= {slope_curve[21:0], 2'b00} + {curve[19:0], 4'b0000} - {curve[22:0], 1'b0};
+      plane_d[23:0] <= {slope_curve[21:0], 2'b00} + {curve_wide[22:0], 1'b0};
+      plane_d[47:24] <= {slope_curve[21:0], 2'b00} + {curve_wide[22:0], 1'b0} + {curve_wide[21:0], 2'b00};
+      plane_d[71:48] <= {slope_curve[21:0], 2'b00} + {curve_wide[22:0], 1'b0} + {curve_wide[20:0], 3'b000};
+      plane_d[95:72] <= {slope_curve[21:0], 2'b00} + {curve_wide[19:0], 4'b0000} - {curve_wide[22:0], 1'b0};
     end
   end
 

@@ -20,7 +20,7 @@ module rbn_read_sched (
   // plane start values
   input  logic [95:0]  plane_z,
   input  logic [95:0]  plane_d,
-  input  logic [23:0]  plane_step,
+  input  logic [15:0]  plane_curve,
 
   // bank reads
   output logic         read_even,
@@ -39,6 +39,7 @@ module rbn_read_sched (
   logic        gclk;
   logic [23:0] z [4];
   logic [23:0] d [4];
+  logic [15:0] curve;
   logic [23:0] step;
   logic [23:0] z_next [4];
   logic [23:0] d_next [4];
@@ -112,6 +113,9 @@ module rbn_read_sched (
     min4 = (b < a) ? b : a;
   endfunction
 
+  // D steps by 16*A, sign-extended from the held curvature
+  assign step = {{4{curve[15]}}, curve, 4'b0000};
+
   // channel recurrences and row of each new position
   // The row needs only the integer part, so it is selected by the carry out
   // of the fraction between the two possible integer sums. That keeps the
@@ -164,7 +168,7 @@ module rbn_read_sched (
       d[j] <= d_next[j];
     end
     if (plane_first) begin
-      step <= plane_step;
+      curve <= plane_curve;
     end
     third_half <= half_third;
   end

@@ -56,8 +56,10 @@ module rbn_wedge (
   // the rounding bit never reach the result.
 
   logic [STAGES:1]    valid;
-  logic [3:0]         row [STAGES];
-  logic [7:0]         chan [STAGES];
+  // The tag stages are packed rather than unpacked arrays, so that synthesis
+  // keeps them as named flops instead of inferring a memory.
+  logic [STAGES-1:0][3:0] row;
+  logic [STAGES-1:0][7:0] chan;
   logic [STAGES-1:0]  pair;
   logic [STAGES-1:0]  last;
   logic               data_clk;
