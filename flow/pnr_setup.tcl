@@ -1,6 +1,7 @@
 # Kit views, corners and parasitic estimates shared by the layout stages
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_dir [file dirname [info script]]
 set pnr_dir $::env(PNR_DIR)
 set_thread_count $::env(PNR_THREADS)
 
@@ -27,9 +28,11 @@ proc read_kit_views {} {
 }
 
 # Parasitic estimates
+# Per-layer figures fitted to sign-off's extraction of a routed run, with its
+# capacitance scale for each corner. The platform's figures put Metal5 at
+# 0.086 fF/um where the extraction reads 0.21 (runs/rc-correlation.rst).
 proc set_layout_rc {} {
-  global platform
-  source $platform/setRC.tcl
+  source $::flow_dir/layer_rc.tcl
 }
 
 # Routing layers
@@ -93,4 +96,29 @@ proc find_macro {master element} {
     error "expected one $master under $element, found [llength $found]"
   }
   return [lindex $found 0]
+}
+
+# Setup repair strings rebuffer cells one after another on a path. They are
+# timed stacked at one spot, and legalization then spreads them tens of
+# microns apart: on the wedge's product path 18 in a row cost 3 ns after
+# the tree (run cts-11). Every rebuffer that drives or is driven by another
+# one is removed before legalization.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      lappend names [$inst getName] [[$driver getInst] getName]
+    }
+  }
+  set names [lsort -unique $names]
+  # remove_buffers with no name strips every buffer, the clock tree too.
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "rebuffer chains: [llength $names] cells removed"
 }
