@@ -59,14 +59,24 @@ ci:
 SIGNOFF_JOBS ?= 12
 
 signoff: views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; $(MAKE) own-checks own-checks-bad || status=1; exit $$status
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; $(MAKE) own-checks own-checks-bad loop-slack || status=1; exit $$status
 
 # Own sign-off scripts, results under build/checks
 CHECKS_DIR := build/checks
-SCAN_DB ?= $(PNR_DIR)/6_route.odb
-OUTLINE_DB ?= $(PNR_DIR)/6_route.odb
+SCAN_DB ?= $(FINAL_DB)
+OUTLINE_DB ?= $(FINAL_DB)
 
-.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets
+.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets loop-slack
+
+# Row-position loop at each macro, on sign-off's database and slow SPEF
+SIGNOFF_OUT := build/signoff/$(TOP)
+LOOP_DB ?= $(SIGNOFF_OUT)/layout/final.odb
+LOOP_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+loop-slack:
+	@mkdir -p $(CHECKS_DIR)
+	LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) $(OPENROAD) -exit -no_init -no_splash scripts/loop_slack.tcl \
+	  | tee $(CHECKS_DIR)/loop_slack.txt | grep -E '^(PASS|FAIL)'; exit $${PIPESTATUS[0]}
 
 own-checks: four-state scan-shift measure-targets
 
@@ -98,4 +108,6 @@ own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb
 	SQUARE_SOURCE=$(PNR_DIR)/1_floorplan.odb SQUARE_TARGET=$(CHECKS_DIR)/bad/square.odb \
 	  $(OPENROAD) -exit -no_init -no_splash tests/cases/measure_targets_square.tcl >$(CHECKS_DIR)/bad/square.log 2>&1
 	$(call must_fail,MEASURE_FLOORPLAN=$(CHECKS_DIR)/bad/square.odb MEASURE_OUTLINE=$(CHECKS_DIR)/bad/square.odb $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_square,FAIL  core aspect ratio: 1.0000)
+	sed -f tests/cases/loop_slack_fast_clock.sed $(SDC_FUNC) >$(CHECKS_DIR)/bad/fast_clock.sdc
+	$(call must_fail,SDC_FUNC=$(CHECKS_DIR)/bad/fast_clock.sdc LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) $(OPENROAD) -exit -no_init -no_splash scripts/loop_slack.tcl,loop_slack_fast_clock,FAIL  loop slack u_sram_a_even: -)
 	$(call must_fail,MEASURE_OUTLINE=$(PNR_DIR)/4_place.odb MEASURE_SDC="$(SDC_FUNC) tests/cases/measure_targets_clock_slew.sdc" $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_clock_slew,FAIL  clock-path transition limit)

@@ -22,6 +22,9 @@ export PNR_DIR PNR_NETLIST PNR_SDC PNR_THREADS
 export TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIBS_SLOW SRAM_LIBS_FAST
 
 PNR_SETUP := flow/pnr_setup.tcl
+FINAL_DB := $(PNR_DIR)/7_eco.odb
+FINAL_DEF := $(PNR_DIR)/7_eco.def
+FINAL_GDS := $(PNR_DIR)/8_final.gds
 
 # Each stage has a sum of its inputs' contents. The sum file is rewritten only
 # when a content changes, so a touched but unchanged input rebuilds nothing.
@@ -47,7 +50,7 @@ place: $(PNR_DIR)/4_place.odb
 cts: $(PNR_DIR)/5_cts.odb
 route: $(PNR_DIR)/6_route.odb
 eco: $(PNR_DIR)/7_eco.odb
-finish gds: $(PNR_DIR)/6_final.gds
+finish gds: $(FINAL_GDS)
 
 $(PNR_DIR)/sums/floorplan: $(PNR_NETLIST) $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/floorplan.tcl $(PNR_SETUP) $(PNR_NETLIST) $(PNR_SDC))
@@ -68,7 +71,7 @@ $(PNR_DIR)/sums/route: $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/route.tcl $(PNR_SETUP) $(PNR_SDC))
 
 $(PNR_DIR)/sums/eco: $(PNR_SDC) pnr-force
-	$(call pnr_sum,flow/eco.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
+	$(call pnr_sum,flow/eco.tcl flow/extract.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
 
 $(PNR_DIR)/sums/gds: pnr-force
 	$(call pnr_sum,flow/gds.py)
@@ -94,18 +97,18 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/5_cts.odb $(PNR_DIR)/sums/route
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/eco
 	$(call pnr_run,flow/eco.tcl,7_eco)
 
-# The ECO stage (make eco) repairs on an extraction of the routed wires and
-# routes the design again. It stays out of the chain until sign-off has
-# judged its result, so the GDS and views come from the route.
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/gds
-	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/6_route.def -rd gds=$@ \
-	  >$(PNR_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/6_gds.log; exit 1; }
+# The ECO stage repairs on an extraction of the routed wires and routes the
+# changed nets again. Its database is the final one: the GDS, the views and
+# sign-off take it.
+$(FINAL_GDS): $(FINAL_DB) $(PNR_DIR)/sums/gds
+	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(FINAL_DEF) -rd gds=$@ \
+	  >$(PNR_DIR)/logs/8_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/8_gds.log; exit 1; }
 
 # Hand-off views: GDS, LEF, netlist, SDC, and SPEF and Liberty for the slow
 # and fast corners, one session per corner
-views: $(PNR_DIR)/6_final.gds
+views: $(FINAL_GDS)
 	@mkdir -p $(PNR_DIR)/views
-	cp $(PNR_DIR)/6_final.gds $(PNR_DIR)/views/kaweah_rbn.gds
+	cp $(FINAL_GDS) $(PNR_DIR)/views/kaweah_rbn.gds
 	for corner in none slow fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash flow/views.tcl \
 	    >$(PNR_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(PNR_DIR)/logs/views_$$corner.log; exit 1; }; \

@@ -1,7 +1,7 @@
 # Outline and starting utilization, measured on the layout databases
 
 set floorplan_db [expr {[info exists ::env(MEASURE_FLOORPLAN)] ? $::env(MEASURE_FLOORPLAN) : "build/pnr/1_floorplan.odb"}]
-set outline_db [expr {[info exists ::env(MEASURE_OUTLINE)] ? $::env(MEASURE_OUTLINE) : "build/pnr/6_route.odb"}]
+set outline_db [expr {[info exists ::env(MEASURE_OUTLINE)] ? $::env(MEASURE_OUTLINE) : "build/pnr/7_eco.odb"}]
 set sdc_files [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) :
   "constraints/kaweah_rbn_func.sdc constraints/kaweah_rbn_shift.sdc"}]
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kaweah_rbn.v"
-odb = "build/pnr/6_route.odb"
-gds = "build/pnr/6_final.gds"
+odb = "build/pnr/7_eco.odb"
+gds = "build/pnr/8_final.gds"
 
 [[mode]]
 name = "func"
