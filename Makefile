@@ -66,7 +66,7 @@ CHECKS_DIR := build/checks
 SCAN_DB ?= $(PNR_DIR)/6_route.odb
 OUTLINE_DB ?= $(PNR_DIR)/6_route.odb
 
-.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets
+.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets check-views check-views-bad integration-figures
 
 own-checks: four-state scan-shift measure-targets
 
@@ -99,3 +99,33 @@ own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb
 	  $(OPENROAD) -exit -no_init -no_splash tests/cases/measure_targets_square.tcl >$(CHECKS_DIR)/bad/square.log 2>&1
 	$(call must_fail,MEASURE_FLOORPLAN=$(CHECKS_DIR)/bad/square.odb MEASURE_OUTLINE=$(CHECKS_DIR)/bad/square.odb $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_square,FAIL  core aspect ratio: 1.0000)
 	$(call must_fail,MEASURE_OUTLINE=$(PNR_DIR)/4_place.odb MEASURE_SDC="$(SDC_FUNC) tests/cases/measure_targets_clock_slew.sdc" $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_clock_slew,FAIL  clock-path transition limit)
+
+# Hand-off views, checked as make views leaves them
+check-views:
+	$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEW_DIR)/kaweah_rbn.gds
+	python3 scripts/check_views.py $(VIEW_DIR)
+
+check-views-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(KLAYOUT) -zz -r tests/cases/gds_topmetal2.py -rd source=$(VIEW_DIR)/kaweah_rbn.gds \
+	  -rd target=$(CHECKS_DIR)/bad/topmetal2.gds >$(CHECKS_DIR)/bad/topmetal2_copy.log 2>&1
+	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/topmetal2.gds,gds_topmetal2,FAIL  no TopMetal2: 1 shapes)
+	sed -f tests/cases/lef_no_antenna.sed $(VIEW_DIR)/kaweah_rbn.lef >$(CHECKS_DIR)/bad/no_antenna.lef
+	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --lef $(CHECKS_DIR)/bad/no_antenna.lef,lef_no_antenna,FAIL  lef gate area: vf_data\[0\])
+	sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $(VIEW_DIR)/kaweah_rbn_slow.spef >$(CHECKS_DIR)/bad/unscaled.spef
+	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --spef-slow $(CHECKS_DIR)/bad/unscaled.spef,spef_unscaled,FAIL  spef slow capacitance unit)
+	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --lib-fast $(VIEW_DIR)/kaweah_rbn_slow.lib,lib_fast_from_slow,FAIL  lib corners differ)
+
+# Figures of doc/integration.rst, from the views and the final database, in $(VIEW_DIR)
+integration-figures:
+	@for file in kaweah_rbn.gds kaweah_rbn_slow.spef kaweah_rbn_fast.spef kaweah_rbn_slow.lib kaweah_rbn_fast.lib; do \
+	  test -f $(VIEW_DIR)/$$file || { echo "integration-figures: no $(VIEW_DIR)/$$file, make views first"; exit 1; }; \
+	done
+	$(OPENROAD) -exit -no_init -no_splash scripts/pin_table.tcl >$(PNR_DIR)/logs/figures_pins.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/logs/figures_pins.log; exit 1; }
+	for corner in slow fast; do \
+	  FIGURE_CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash scripts/port_timing.tcl \
+	    >$(PNR_DIR)/logs/figures_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/logs/figures_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/integration_tables.py $(VIEW_DIR) $(PNR_DIR)/scan_chains.txt
+	$(KLAYOUT) -zz -r scripts/gds_density.py -rd gds=$(VIEW_DIR)/kaweah_rbn.gds -rd out=$(VIEW_DIR)/density.txt

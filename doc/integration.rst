@@ -5,42 +5,342 @@ Kaweah-RBN integration notes
 The chip carries four Kaweah-RBN blocks, one for each 256-channel quarter of
 the detector. Each block sits between the view-fetch unit, which abuts its
 west edge, and the backprojector, across a routing channel from its east edge.
-The block is hardened flat as ``kaweah_rbn`` and delivered as a hard macro.
-Ports, packets, registers and flags are defined in the interface
-specification, and the timing budgets and floorplan in the specification.
+The block is hardened flat as ``kaweah_rbn`` and delivered as a hard macro
+with the views listed at the end of this note. Ports, packets, registers and
+flags are defined in the interface specification, and the floorplan and
+timing budgets in the specification.
 
-Edges
+Unless the text names another source, every figure below comes from
+``make views integration-figures``, which writes its tables to
+``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
+``chains.txt`` and ``density.txt``). The figures are from the routed database of run route-4
+(commit ``0b5e519``). When the final database changes, the tables are made
+again and copied here as they stand.
+
+Outline and orientation
+=======================
+
+The die is 1,941.60 x 1,213.38 um with its origin at the south-west corner,
+and the long side runs west to east. The block was built and checked in
+orientation R0, with the view-fetch unit on the west and the backprojector on
+the east. MX (mirrored north to south) keeps those edges and puts the status
+pins on the south edge. Any other orientation moves the input or output edge
+away from its partner.
+
+Pins
+====
+
+Every signal pin is a 0.20 um wide shape on the die edge that reaches 0.72 um
+into the block. Positions are the pin centres along the edge, and the pitch
+is the spacing between neighbouring pins of the group, which varies where the
+groups interleave.
+
+======================  =========  =====  ======  ==========================================
+Port                    Direction  Side   Layer   Position (um)
+======================  =========  =====  ======  ==========================================
+``vf_data[63:0]``       input      west   Metal3  y = 568.68 to 711.48, pitch 2.10 to 12.60
+``vf_valid``            input      west   Metal3  y = 635.88
+``vf_tag``              input      west   Metal3  y = 637.98
+``rst_n``               input      west   Metal3  y = 640.08
+``clk``                 input      west   Metal3  y = 642.18
+``scan_en``             input      west   Metal3  y = 644.28
+``scan_in[7:0]``        input      west   Metal3  y = 560.28 to 719.88, pitch 2.10 to 147.00
+``bp_sample[63:0]``     output     east   Metal3  y = 503.58 to 640.08, pitch 2.10 to 6.30
+``bp_valid``            output     east   Metal3  y = 570.78
+``bp_first``            output     east   Metal3  y = 572.88
+``scan_out[7:0]``       output     east   Metal3  y = 495.18 to 648.48, pitch 2.10 to 140.70
+``st_error[5:0]``       output     north  Metal2  x = 503.52 to 515.52, pitch 2.40
+``st_ring_count[8:0]``  output     north  Metal2  x = 517.92 to 537.12, pitch 2.40
+======================  =========  =====  ======  ==========================================
+
+The west and east pins sit at the height of the block's central channel, so
+the wires from the view-fetch unit and to the backprojector run straight in.
+The pin order within each group is given by the LEF.
+
+The LEF obstructs Metal1 to Metal5 over the whole outline, less a clearance
+of the layer's minimum spacing (0.21 um on Metal2 and Metal3) around each
+signal pin, so the chip reaches the pins from outside the outline only.
+
+Each signal pin carries its antenna values, computed by
+``scripts/lef_ports.tcl`` and ``scripts/lef_abstract.py`` from the final
+database:
+
+* ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` for each layer,
+  the area of every routed wire, via and pin shape of the port's net inside
+  the block, merged per layer.
+* ``ANTENNAGATEAREA`` on inputs, the sum of the kit's gate area of every cell
+  input on the port's net. Most inputs drive one hold delay cell, and
+  ``clk`` drives the clock tree's two first buffers.
+* ``ANTENNADIFFAREA``, the sum of the kit's diffusion area of the net's
+  driver (an output buffer for every output) and of any antenna diode on the
+  net.
+
+The kit's rules are cumulative (a ratio of 200 on each metal layer), so the
+chip's router adds its own wire to these areas over the gate area given.
+
+Supply
+======
+
+The block's supply pins are its TopMetal1 straps, 25 for ``VDD`` and 25 for
+``VSS``, each 2.20 um wide and running north to south over the whole core.
+
+====  =========  ======  =====  ==================================  =====================
+Rail  Layer      Straps  Width  West edges (um)                     Extent (um)
+====  =========  ======  =====  ==================================  =====================
+VDD   TopMetal1  25      2.20   x = 80.54 to 1,894.94, every 75.60  y = 18.68 to 1,195.11
+VSS   TopMetal1  25      2.20   x = 42.74 to 1,857.14, every 75.60  y = 18.27 to 1,194.70
+====  =========  ======  =====  ==================================  =====================
+
+The block draws nothing on TopVia2 or TopMetal2, so TopMetal2 belongs wholly
+to the chip. The chip's TopMetal2 straps run west to east across the block and
+must cross every one of the 50 straps, with TopVia2 cuts wherever a TopMetal2
+strap of a rail crosses a TopMetal1 strap of the same rail. The static IR drop
+that sign-off measured in run route-4 (1.19 mV on ``VDD`` and 0.91 mV on
+``VSS`` at 29.95 mW, typical corner) was computed with the supply applied at
+all 25 TopMetal1 pins of each rail. It holds only when the chip feeds every
+strap. The chip's own drop down to the straps adds to the block's, so the
+chip's budget for the supply must hold both.
+
+The LEF obstructs TopMetal1 everywhere but along the straps, with 3 um of
+clearance on each side, which is where the block's TopMetal1 fill stops. The
+chip's TopMetal2 spacing rules, including the kit's wide-line rule TM2.bR,
+are the chip's to keep over the block.
+
+Clock
 =====
 
-======  ==========================================================
-Edge    Ports
-======  ==========================================================
-west    ``clk``, ``rst_n``, ``vf_valid``, ``vf_tag``, ``vf_data``,
-        ``scan_en``, ``scan_in``
-east    ``bp_valid``, ``bp_first``, ``bp_sample``, ``scan_out``
-north   ``st_error``, ``st_ring_count``
-======  ==========================================================
+``clk`` is the block's only clock: 8.333 ns (120 MHz) in functional mode and
+40 ns (25 MHz) during scan shift. The chip's clock tree drives the pin, and
+the block's own tree runs from there to every register and macro. The port
+budgets count from the clock at a register near the mean arrival of the
+block's registers, so the chip should treat the ``clk`` pin as a clock sink
+with the insertion delay below and balance its own launching and capturing
+registers to it. The Liberty models carry the same delay as their
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
 
-The west-edge ports sit at the height of the block's central channel, and the
-LEF gives each pin's layer and position. Each input goes straight to a
-register and each output comes from one, so the block's port timing does not
-depend on its internal paths.
+The table gives the clock arrival at the registers, measured from an ideal
+edge at the ``clk`` pin with the extracted parasitics and the 5% derate
+(early and late), by ``scripts/port_timing.tcl``. Mean and skew are taken over
+each register's midpoint between its early and late arrival. The port
+registers are those that capture a west input (``scan_en`` aside, since it
+reaches every scan flop) or launch an east or north output.
 
-Clock and reset
-===============
+========================  ======  =====  ========  ======  =====  =====
+Registers                 Corner  Count  Earliest  Latest  Mean   Skew
+========================  ======  =====  ========  ======  =====  =====
+All registers and macros  slow    3105   1.627     2.264   1.971  0.409
+West input registers      slow    73     1.806     2.250   1.943  0.202
+East output registers     slow    71     1.640     2.007   1.875  0.156
+North output registers    slow    15     1.825     2.121   1.979  0.068
+Model's clock tree arcs   slow           1.713     2.174
+All registers and macros  fast    3105   0.710     0.970   0.853  0.153
+West input registers      fast    73     0.783     0.969   0.848  0.072
+East output registers     fast    71     0.719     0.881   0.821  0.063
+North output registers    fast    15     0.787     0.913   0.853  0.022
+Model's clock tree arcs   fast           0.747     0.932
+========================  ======  =====  ========  ======  =====  =====
 
-``clk`` is the block's only clock. It runs at up to 120 MHz (8.333 ns) in
-functional mode and at 25 MHz during scan shift. The chip's clock tree drives
-the pin, and the block builds its clock tree from there, macros included. The
-chip has 3.3 ns of each cycle for the paths into the west inputs and 3.8 ns
-for the paths from the east outputs, as set out in the timing budgets of the
-specification.
+All times are in ns. The ``clk`` pin presents 164 fF at the slow corner and
+142 fF at the fast corner (the models' pin capacitance), most of it the wire
+from the west edge to the tree's first buffers in the core.
 
-``rst_n`` is active low and must be synchronous to ``clk``. It must be held
-low for at least three rising edges, and the block ignores input words until
-the third cycle after ``rst_n`` is sampled high. A reset is needed after each
-scan shift and after power-up. ``scan_en`` must be held at 0 in functional
-mode, and ``scan_in`` can be tied to 0 when the chains are not used.
+Reset
+=====
+
+``rst_n`` is active low and must be synchronous to ``clk``. It is sampled into
+a two-flop pipeline, whose first flop is one of the west input registers
+above, and its setup and hold at the ``clk`` pin are in the port timing tables
+below. It must be held low for at least three rising edges, and the block
+ignores input words until the third cycle after ``rst_n`` is sampled high. A
+reset is needed after power-up and after every scan shift. The macros keep
+their contents through a reset.
+
+Port budgets
+============
+
+The chip must meet these budgets, which are the block's constraints in
+``constraints/``. Delays are in ns from the clock edge at a block register
+near the mean arrival (the ``-reference_pin`` of the hand-off SDC).
+
+=========================  ===============  ===============
+Item                       ``func``         ``shift``
+=========================  ===============  ===============
+Clock period               8.333            40.0
+Input delay, max / min     3.3 / 0.0        16.0 / 0.0
+Output delay, max / min    3.8 / 0.0        16.0 / 0.0
+Uncertainty, setup / hold  0.25 / 0.05      0.25 / 0.05
+Derate, early / late       0.95 / 1.05      0.95 / 1.05
+``scan_en``                held at 0        free
+=========================  ===============  ===============
+
+The constraints drive ``clk`` through ``sg13g2_buf_8`` and every other input
+through ``sg13g2_buf_2``, and load ``bp_*`` with 40 fF and the other outputs
+with 10 fF.
+
+In functional mode the view-fetch unit may take up to 3.3 ns from its clock
+edge to the west pins, and the backprojector's paths from the east pins to
+its registers get 3.8 ns, its setup included. Both count from the clock at
+the block's mean register arrival, so the chip's clock to those neighbours
+must be balanced to the insertion delay given under Clock. The status
+outputs have the same 3.8 ns.
+
+Timing models
+=============
+
+The Liberty models ``kaweah_rbn_slow.lib`` and ``kaweah_rbn_fast.lib`` are
+written by OpenSTA's ``write_timing_model`` from the routed block with its
+extracted parasitics, one corner per session. They hold setup and hold arcs
+from ``clk`` for every input, a clock-to-output arc for every output (a table
+over the output load), and the clock tree's insertion delay. They are made
+from the functional constraints without the driving cell on ``clk``, which
+would otherwise be counted into every arc, and with ``scan_en`` free, so
+that one model holds the arcs of both modes. The tool leaves out the port
+delays, the loads and the derates.
+
+The tables compare the models with the block's own timing of the same ports,
+read by ``scripts/port_timing.tcl`` in OpenROAD on the database with the
+views' SPEF. The block is timed from an ideal edge at ``clk`` with no
+uncertainty, once without the derate (as the model is made) and once with
+the 5% derate that the block is signed off with. Each row gives the worst
+port of the interface, in ns at the ``clk`` pin.
+
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
+Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
+``vf_data[63:0]``  slow    -0.377       -0.377       -0.227         0.884       0.884       1.022
+``vf_data[63:0]``  fast    -0.236       -0.236       -0.172         0.415       0.415       0.475
+``vf_valid``       slow    -0.330       -0.330       -0.178         1.312       1.312       1.431
+``vf_valid``       fast    -0.272       -0.272       -0.211         0.612       0.612       0.663
+``vf_tag``         slow    -0.222       -0.222       -0.065         0.814       0.814       0.958
+``vf_tag``         fast    -0.193       -0.193       -0.127         0.394       0.394       0.456
+``rst_n``          slow    0.300        0.300        0.483          0.850       0.850       0.990
+``rst_n``          fast    -0.006       -0.006       0.069          0.405       0.405       0.465
+``scan_en``        slow    1.816        1.815        1.950          1.208       1.208       1.325
+``scan_en``        fast    0.735        0.735        0.795          0.592       0.592       0.642
+``scan_in[7:0]``   slow    -0.735       -0.735       -0.598         1.155       1.155       1.300
+``scan_in[7:0]``   fast    -0.358       -0.357       -0.299         0.517       0.517       0.579
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
+
+The outputs are compared at the SDC's load. The model holds one delay for
+each edge, taken from the latest path, so its maximum and minimum are over
+the rising and falling edge and the ports of the interface.
+
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+``bp_sample[63:0]``     slow    40    2.592      2.412      2.556      2.341      2.684        2.224
+``bp_sample[63:0]``     fast    40    1.115      1.040      1.098      1.001      1.153        0.951
+``bp_valid``            slow    40    2.488      2.451      2.453      2.385      2.576        2.266
+``bp_valid``            fast    40    1.075      1.060      1.058      1.022      1.111        0.971
+``bp_first``            slow    40    2.532      2.492      2.498      2.424      2.623        2.302
+``bp_first``            fast    40    1.091      1.075      1.075      1.036      1.129        0.985
+``scan_out[7:0]``       slow    10    2.677      2.404      2.672      2.363      2.805        2.244
+``scan_out[7:0]``       fast    10    1.145      1.040      1.142      1.013      1.199        0.962
+``st_error[5:0]``       slow    10    4.225      3.292      4.210      3.241      4.420        3.079
+``st_error[5:0]``       fast    10    1.647      1.330      1.641      1.300      1.723        1.235
+``st_ring_count[8:0]``  slow    10    4.744      3.241      4.728      3.197      4.964        3.037
+``st_ring_count[8:0]``  fast    10    1.844      1.328      1.838      1.300      1.930        1.235
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+
+In run route-4 the input arcs equal the block's own timing without the
+derate to within 1 ps, and the output arcs lie up to 0.04 ns above the
+block's latest path, so they are safe for setup. Two things are missing from
+the models, and the chip must cover them:
+
+* The derate. The block is signed off with 5% on-chip variation, which moves
+  its own figures beyond the model's by the first three columns below.
+* The earliest output path. A hold check at the chip's registers behind the
+  east and north outputs sees the model's delay, which comes from the latest
+  path. The last column gives how much sooner the block's earliest output
+  can be, derate included.
+
+==========  ===========  ==========  =============  ===============
+Corner      Input setup  Input hold  Output latest  Output earliest
+==========  ===========  ==========  =============  ===============
+slow        0.183        0.145       0.220          0.213
+fast        0.075        0.062       0.086          0.095
+==========  ===========  ==========  =============  ===============
+
+The chip either adds these margins (in ns, worst interface) to its checks
+against the model or derates the model's arcs by at least as much. The
+models are scalar in input slew, so the setup and hold figures hold for the
+slew of the SDC's ``sg13g2_buf_2`` driver through the pin's wire. The models
+give no maximum capacitance or transition on their pins.
+
+Scan
+====
+
+Every flop of the block is on one of eight chains, stitched by placement, so
+the final netlist and not the RTL holds them. Chain *n* runs from
+``scan_in[n]`` to ``scan_out[n]``. With ``scan_en`` high, the clock gates pass
+the clock and the macros are disabled. Shift runs at up to 25 MHz, and the
+``shift`` mode's budgets above apply to every port during shift. A functional
+reset must follow every shift.
+
+=====  ==============  ===============  =====
+Chain  Input           Output           Flops
+=====  ==============  ===============  =====
+0      ``scan_in[0]``  ``scan_out[0]``  387
+1      ``scan_in[1]``  ``scan_out[1]``  387
+2      ``scan_in[2]``  ``scan_out[2]``  388
+3      ``scan_in[3]``  ``scan_out[3]``  387
+4      ``scan_in[4]``  ``scan_out[4]``  387
+5      ``scan_in[5]``  ``scan_out[5]``  388
+6      ``scan_in[6]``  ``scan_out[6]``  387
+7      ``scan_in[7]``  ``scan_out[7]``  388
+All                                     3099
+=====  ==============  ===============  =====
+
+``scan_en`` must be held at 0 in functional mode, and ``scan_in`` can be tied
+to 0 when the chains are not used.
+
+Corners
+=======
+
+Setup is judged at the slow corner (1.08 V, 125 C) and hold at the fast
+corner (1.32 V, -40 C) as well as the slow one. The kit ships the SRAM
+macros' fast Liberty at -55 C only, so that view stands in for -40 C in the
+fast SPEF's timing, the fast model and every hold figure at the fast corner.
+The hand-off SPEF is extracted as in sign-off: with the kit's nominal
+OpenRCX rules, the via resistances of the kit's technology LEF (Cont 22 ohm,
+Via1 to Via4 20 ohm, TopVia1 4 ohm and TopVia2 2.2 ohm) and capacitance
+scaled by 1.12 at slow and 0.88 at fast. The scale stands in the
+``*C_UNIT`` line, and the models and the figures above were made from the
+same SPEF.
+
+Metal density
+=============
+
+The table gives the density of each layer in the hand-off GDS over the die,
+measured by ``scripts/gds_density.py``. The last two columns are the lowest
+and highest density in 800 um windows, stepped by 400 um and cut at the die
+edge.
+
+=========  =====  =====  =====  =============  ==============
+Layer      Drawn  Fill   Total  Lowest window  Highest window
+=========  =====  =====  =====  =============  ==============
+Activ      30.7%  3.3%   34.0%  32.4%          35.7%
+GatPoly    20.8%  2.0%   22.8%  21.4%          24.3%
+Metal1     26.2%  3.8%   30.0%  28.2%          34.1%
+Metal2     16.9%  10.8%  27.7%  22.6%          35.9%
+Metal3     20.0%  9.0%   29.0%  25.4%          35.8%
+Metal4     19.1%  11.1%  30.1%  25.3%          39.3%
+Metal5     11.1%  16.9%  28.0%  25.6%          31.9%
+TopMetal1  5.5%   26.8%  32.3%  31.8%          33.1%
+TopMetal2  0.0%   0.0%   0.0%   0.0%           0.0%
+=========  =====  =====  =====  =============  ==============
+
+The block owns the fill of every layer from Activ to TopMetal1, and the chip
+owns the TopMetal2 fill over it. The fill is drawn by the kit's own fill
+procedures inside the die less a 3 um margin. No fill is placed on Activ,
+GatPoly or Metal1 to Metal4 over the SRAM macros, which carry their own.
+
+With the kit's fill the block stays below the kit's global minimum density of
+35% on Activ and on Metal1 to Metal5, and Metal2 falls to 22.6% in its lowest
+800 um window against the minimum of 25% (SG13G2 layout rules, sections 5.6
+and 5.16 to 5.18). The chip's density check must count the block as it is, and
+the chip's own area has to make up the global figures. The maxima (55% for
+Activ, 60% for the metals, 70% for TopMetal1) are met.
 
 Obligations of the view-fetch unit
 ==================================
@@ -81,37 +381,82 @@ reset can cut a view's output short.
 Hand-off views
 ==============
 
-Make builds these views from the routed database of one clean rebuild.
+``make views`` writes every view to ``build/pnr/views`` from the final
+database (``FINAL_DB``) and its GDS (``FINAL_GDS``), and then runs
+``make check-views`` on them. ``make check-views-bad`` runs the same checks
+on copies with one fault each (a TopMetal2 strap in the GDS, the antenna
+values taken out of one LEF pin, an unscaled SPEF, and the slow model given
+as the fast one) and passes only when each check fails on its fault.
 
-============  ===========================================================
-View          Contents
-============  ===========================================================
-GDS           Layout of the block, kit macros included
-LEF           Abstract with pins, TopMetal1 supply straps and obstructions
-Liberty       Timing models at the slow (1.08 V, 125 C) and fast (1.32 V,
-              -40 C) corners
-Netlist       Final Verilog netlist with scan chains and kit cells
-SPEF          Extracted parasitics of the routed block
-SDC           Constraints for the ``func`` and ``shift`` modes
-============  ===========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
 
-Figures in these views that rest on the macros' abstract or on
-typical-only macro models are estimates, and the run records say which.
+   * - View
+     - Files
+     - Checked by ``make check-views``
+   * - GDS
+     - ``kaweah_rbn.gds``
+     - One top cell ``kaweah_rbn``, every shape inside the die, no shape of
+       any datatype on TopVia2 or TopMetal2, fill present on Activ, GatPoly,
+       Metal1 to Metal5 and TopMetal1 (``scripts/check_gds.py``)
+   * - LEF
+     - ``kaweah_rbn.lef``
+     - A ``CLASS BLOCK`` macro of the die's size, a pin for every signal port
+       of the database with its direction, on Metal1 to Metal5 and on the
+       outline, ``VDD`` and ``VSS`` on TopMetal1 only, a partial metal area
+       on each pin's own layer, a gate area on every input and a diffusion
+       area on every output, obstructions on Metal1 to Metal5 and TopMetal1
+       that leave open only the clearances around pins, nothing on TopMetal2,
+       and read by OpenROAD with the kit's technology LEF
+       (``scripts/check_views.py``)
+   * - Liberty
+     - ``kaweah_rbn_slow.lib``, ``kaweah_rbn_fast.lib``
+     - Library name and voltage of the corner, a pin for every signal port,
+       ``clk`` a clock with its tree's insertion delay, setup and hold on
+       every input, an arc from ``clk`` to every output, every output faster
+       at fast than at slow, ``VDD`` and ``VSS`` as supply pins, and read by
+       OpenROAD. The port timing was compared with the block's (above).
+   * - Netlist
+     - ``kaweah_rbn.v``, ``kaweah_rbn_physical.v``
+     - Every port declared. ``kaweah_rbn.v`` holds no fill, decap or antenna
+       cell and links against the kit's cells and macros in OpenROAD.
+       ``kaweah_rbn_physical.v`` holds them, with ``VDD`` and ``VSS``
+       connected, for LVS and power.
+   * - SPEF
+     - ``kaweah_rbn_slow.spef``, ``kaweah_rbn_fast.spef``
+     - ``*C_UNIT`` of 1.12 PF at slow and 0.88 PF at fast, the design's name,
+       and the same nets at both corners
+   * - SDC
+     - ``kaweah_rbn_func.sdc``, ``kaweah_rbn_shift.sdc``
+     - The mode's clock period. The constraints the models were made from,
+       ``kaweah_rbn_model_slow.sdc`` and ``kaweah_rbn_model_fast.sdc``, have
+       no driving cell on ``clk``.
 
-Power
-=====
+The SDC files are the constraints of ``constraints/`` as OpenROAD writes them
+back, with the reference register of the port delays named. They serve
+timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
+``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
+handed off.
 
-The block's supply pins are its TopMetal1 straps (``VDD`` and ``VSS``), which
-run over the whole core. The chip connects its TopMetal2 grid to them. The
-block uses no TopMetal2, so the chip may route TopMetal2 across it. The static
-IR drop within the block is at most 36 mV on each rail, measured from the
-TopMetal1 straps. The chip's drop down to the straps adds to it, and the
-chip's budget must leave room for both.
+On run route-4, ``make views`` took 34 minutes, 31 of them in the kit's fill
+procedures, and every check of ``make check-views`` passed.
+``make check-views-bad`` then saw each check fail on its fault, with these
+lines among others::
 
-Scan
-====
+   FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
+   FAIL  lef gate area: vf_data[0]
+   FAIL  spef slow capacitance unit: *C_UNIT 1 PF, 1.12 PF wanted
+   FAIL  lib corners differ: bp_first, bp_valid, bp_sample[63] and 86 more
 
-Every flop of the block is on one of eight chains from ``scan_in[7:0]`` to
-``scan_out[7:0]``. The chains are stitched in the layout, so the final netlist
-and not the RTL holds them. With ``scan_en`` high, the clock gates pass the
-clock and the SRAM macros are disabled.
+What was not checked:
+
+* The filled GDS has not been through the kit's DRC or LVS. Sign-off judges
+  the GDS named in its configuration, which is the flow's GDS without the
+  block's fill.
+* The antenna values were not compared with a second tool, and the chip's
+  router has not read them.
+* The SPEF was made with sign-off's extraction settings but was not compared
+  file to file with the SPEF that sign-off extracts itself.
+* The models were checked against the block's own timing at the SDC's driver
+  and loads only, not at other input slews or loads.

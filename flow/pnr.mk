@@ -101,16 +101,33 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/gds
 	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(PNR_DIR)/6_route.def -rd gds=$@ \
 	  >$(PNR_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/6_gds.log; exit 1; }
 
-# Hand-off views: GDS, LEF, netlist, SDC, and SPEF and Liberty for the slow
-# and fast corners, one session per corner
-views: $(PNR_DIR)/6_final.gds
-	@mkdir -p $(PNR_DIR)/views
-	cp $(PNR_DIR)/6_final.gds $(PNR_DIR)/views/kaweah_rbn.gds
-	for corner in none slow fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash flow/views.tcl \
-	    >$(PNR_DIR)/logs/views_$$corner.log 2>&1 || { tail -30 $(PNR_DIR)/logs/views_$$corner.log; exit 1; }; \
-	done
-	@ls $(PNR_DIR)/views
+# Hand-off views from the final database and its GDS, one OpenROAD session
+# for the abstract and netlists, one per mode for the SDC and one per corner
+# for SPEF and Liberty
+FINAL_DB ?= $(PNR_DIR)/6_route.odb
+FINAL_GDS ?= $(PNR_DIR)/6_final.gds
+VIEW_DIR ?= $(PNR_DIR)/views
+SDC_SHIFT ?= constraints/kaweah_rbn_shift.sdc
+export FINAL_DB VIEW_DIR SDC_FUNC SDC_SHIFT
+
+define view_session
+	VIEW_SESSION=$(1) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl >$(PNR_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/logs/views_$(1).log; exit 1; }
+	@grep '^views:' $(PNR_DIR)/logs/views_$(1).log
+endef
+
+views: $(FINAL_DB) $(FINAL_GDS)
+	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
+	$(KLAYOUT) -zz -r scripts/gds_fill.py -rd target=$(VIEW_DIR)/kaweah_rbn.gds $(FINAL_GDS) \
+	  >$(PNR_DIR)/logs/views_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/views_gds.log; exit 1; }
+	$(call view_session,abstract)
+	python3 scripts/lef_abstract.py $(VIEW_DIR)/kaweah_rbn.abstract.lef $(VIEW_DIR)/kaweah_rbn.ports.txt \
+	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) -o $(VIEW_DIR)/kaweah_rbn.lef
+	$(call view_session,func)
+	$(call view_session,shift)
+	$(call view_session,slow)
+	$(call view_session,fast)
+	$(MAKE) --no-print-directory check-views
 
 # Layout pictures, for example make build/pnr/4_place.png
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/image.tcl
