@@ -159,6 +159,7 @@ foreach inst [instances_of_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
 # Legalization

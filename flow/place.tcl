@@ -13,6 +13,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # a soft region centred between those pins.
 set loop_half_width 110
 set loop_half_height 130
+set group_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^u_view_buffer\.group_(up|frac)} [$inst getName]]} {
+    lappend group_pins [sta::find_pin [$inst getName]/D]
+  }
+}
 foreach column {a b} {
   set even [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_${column}_even]
   set odd [find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_${column}_odd]
@@ -57,6 +63,29 @@ foreach column {a b} {
     }
     dict set members [$inst getName] $inst
   }
+
+  # The row clamp, four-way minimum and row comparison read only this
+  # column's held rows, and their four result bits go to the view buffer.
+  # Left free they sat 300 um east of the rows, so the loop region takes
+  # every gate of the view buffer's group inputs whose sources are all in
+  # this column's scheduler.
+  foreach cell [get_fanin -to $group_pins -flat -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set own 1
+    foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -flat -startpoints_only] {
+      if {![string match u_read_sched_${column}.* [get_full_name $start]]} {
+        set own 0
+        break
+      }
+    }
+    if {$own} {
+      dict set members [$inst getName] $inst
+    }
+  }
+
   dict for {name inst} $members {
     $group addInst $inst
   }
@@ -85,6 +114,60 @@ foreach row [$block getRows] {
 }
 puts "place: [llength $strip_rows] strip rows out for global placement"
 
+# Capture registers at the macro pins
+# A macro's data output may drive 64 fF, and each output of the buffer
+# macros drives one capture register, which global placement left up to
+# 300 um away. So each such register is placed ahead of global placement in
+# one of the two rows nearest its pin, alternating, since the pins are
+# 11.24 um apart and the register is 16.8 um wide. They stay fixed while the
+# rest is placed around them.
+set block [ord::get_db_block]
+set site_grid [[[lindex [$block getRows] 0] getSite] getWidth]
+set capture_registers {}
+foreach macro [instances_of_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
+  set box [$macro getBBox]
+  set pins_south [expr {[$macro getOrient] eq "R0"}]
+  set row_ys {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] > [$box xMax] || [$row_box xMax] < [$box xMin]} {
+      continue
+    }
+    if {($pins_south && [$row_box yMax] <= [$box yMin]) || (!$pins_south && [$row_box yMin] >= [$box yMax])} {
+      lappend row_ys [list [$row_box yMin] [$row getOrient]]
+    }
+  }
+  set row_ys [lsort -integer -index 0 -unique $row_ys]
+  set row_ys [expr {$pins_south ? [lrange $row_ys end-1 end] : [lrange $row_ys 0 1]}]
+
+  set outputs {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $macro && [[[$load getInst] getMaster] isSequential]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend outputs [list $x [$load getInst]]
+      }
+    }
+  }
+  set index 0
+  foreach pair [lsort -integer -index 0 $outputs] {
+    lassign $pair x inst
+    set width [[$inst getMaster] getWidth]
+    set x [expr {(($x - $width / 2) / $site_grid) * $site_grid}]
+    lassign [lindex $row_ys [expr {$index % 2}]] y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend capture_registers $inst
+    incr index
+  }
+}
+puts "place: [llength $capture_registers] capture registers at their macro pins"
+
 # Global placement
 # A target density of 0.65 keeps each unit's cells together instead of
 # spreading them over the whole channel.
@@ -92,6 +175,9 @@ global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -p
 
 foreach row $strip_rows {
   odb::dbRow_create $block {*}$row
+}
+foreach inst $capture_registers {
+  $inst setPlacementStatus PLACED
 }
 
 # The regions have served global placement. Legalization crashes with
@@ -121,6 +207,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup repair before legalization, so that placed timing is judged with the
 # gates sized for their wires. Hold waits for the clock tree.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
+remove_rebuffer_chains
 
 # Legalization
 set_placement_padding -global -left 1 -right 1
