@@ -1,4 +1,4 @@
-# ECO: last slew, setup and hold repair on the routed database
+# ECO: setup, hold and antenna repair on the extracted routed database
 
 source [file dirname [info script]]/pnr_setup.tcl
 
@@ -8,20 +8,21 @@ set block [ord::get_db_block]
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Extracted parasitics
-# The routed wires are extracted with the kit's rules, and each corner gets
-# sign-off's capacitance scale, so that repair sees the detours and coupling
-# that the global-route estimate missed.
-define_process_corner -ext_model_index 0 X
-proc read_extracted {name} {
+# The routed wires are extracted with the kit's rules and sign-off's via
+# resistances, in a session of their own, and each corner gets sign-off's
+# capacitance scale, so that repair sees the detours and coupling that the
+# global-route estimate missed.
+proc read_extracted {database name} {
   global pnr_dir
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $pnr_dir/$name.spef
-  set handle [open $pnr_dir/$name.spef]
+  set spef $pnr_dir/$name.spef
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -no_splash $::flow_dir/extract.tcl >$pnr_dir/logs/${name}_extract.log 2>@1
+  set handle [open $spef]
   set text [read $handle]
   close $handle
   foreach {corner scale} {slow 1.12 fast 0.88} {
     if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      error "no C_UNIT line in $pnr_dir/$name.spef"
+      error "no C_UNIT line in $spef"
     }
     set handle [open $pnr_dir/${name}_$corner.spef w]
     puts -nonewline $handle $scaled
@@ -30,13 +31,34 @@ proc read_extracted {name} {
   }
 }
 
-# Only new and resized cells move in legalization
-proc legalize_changed {before_masters} {
+# Instance masters and locations, to find what a repair changed
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+proc changed_instances {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Only new and resized cells move in legalization.
+proc legalize_changed {before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_masters $name] &&
-        [dict get $before_masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -48,58 +70,75 @@ proc legalize_changed {before_masters} {
   check_placement
 }
 
-read_extracted 7_eco_before
+# Wires of every net on a changed instance are removed, so that the global
+# and detailed routers route those nets again and nothing else.
+proc unroute_nets_of {instances} {
+  set nets [dict create]
+  foreach inst $instances {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
+proc route_eco {report} {
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+}
+
+read_extracted 6_route.odb 7_eco_before
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # Repair
-# Setup repair holds scan_en low, as in the route stage.
-set before_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set before_masters [$inst getName] [[$inst getMaster] getName]
-}
+# Setup is repaired by sizing and pin swaps alone. New buffers had to be
+# legalized among locked cells, and on route-4 a slew buffer landed 250 um
+# from its loads. Slew and capacitance were repaired at the route stage on
+# an estimate that agrees with this extraction. Setup repair holds scan_en
+# low, as in the route stage.
+set before [placement_state]
 remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-legalize_changed $before_masters
-
-# New route
-# The detailed router takes no partly routed database here: it stops on the
-# first route's pin patches (DRT-1010, non-orthogonal wire). So every signal
-# wire is removed and the design is routed again, as in the route stage.
-set removed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
-  }
-}
-puts "eco: wires removed from $removed nets"
-
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_report_file $pnr_dir/reports/7_congestion.rpt -verbose
-estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-detailed_placement
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
+legalize_changed $before
+set changed [changed_instances $before]
+set unrouted [unroute_nets_of $changed]
+global_route -end_incremental
+puts "eco: [llength $changed] instances new, resized or moved, $unrouted nets routed again"
+
 filler_placement $fill_masters
 global_connect
 check_placement
-detailed_route -output_drc $pnr_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_eco $pnr_dir/reports/7_eco_drc.rpt
 
-# Antennas left by the detailed route get diodes and a second route
+# Antennas left by the new wires get diodes and another incremental route
 if {[check_antennas] > 0} {
+  set before [placement_state]
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_placement
+  global_route -start_incremental
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  legalize_changed $before
+  unroute_nets_of [changed_instances $before]
+  global_route -end_incremental
   filler_placement $fill_masters
   global_connect
   check_placement
-  detailed_route -output_drc $pnr_dir/reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_eco $pnr_dir/reports/7_eco_drc.rpt
 }
 check_antennas -report_file $pnr_dir/reports/7_eco_antenna.rpt
 
@@ -108,6 +147,6 @@ write_def $pnr_dir/7_eco.def
 write_verilog $pnr_dir/7_eco.v
 
 # Reports on the extracted result
-read_extracted 7_eco_after
+read_extracted 7_eco.odb 7_eco_after
 set report_stage 7_eco
 source [file dirname [info script]]/report.tcl

@@ -6,43 +6,6 @@ load_stage 5_cts.odb
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 
-# SRAM antenna diodes
-# The SRAM abstracts carry no antenna figures, so a net into a macro can
-# break the rule in the GDS while check_antennas passes. Every macro input
-# gets a diode cell beside it ahead of routing.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-foreach master $sram_masters {
-  foreach inst [instances_of_master $master] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set diode [odb::dbInst_create $block $diode_master "sram_diode_$diode_count"]
-      lassign [$iterm getAvgXY] found x y
-      set away [expr {[$inst getOrient] eq "R0" ? -3 : 2}]
-      $diode setLocation $x [expr {$y + $away * [$diode_master getHeight]}]
-      $diode setPlacementStatus PLACED
-      # The clock stage marks the address nets dont_touch to keep hold
-      # buffers off the loop. A diode is no buffer, so the mark is lifted
-      # for the connection alone.
-      set held [$net isDoNotTouch]
-      $net setDoNotTouch 0
-      [$diode findITerm A] connect $net
-      $net setDoNotTouch $held
-      incr diode_count
-    }
-  }
-}
-global_connect
-detailed_placement
-puts "route: $diode_count diodes beside SRAM inputs"
-
 # Global route
 # Metal2 is held back most, because the macros' pins and the cells' own
 # pins crowd it, and detailed routing then takes half the time.
@@ -72,6 +35,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Antennas
+# The kit's SRAM abstracts give every input its gate area and every output
+# its diffusion area, so the repair covers the nets into the macros as well.
 estimate_parasitics -global_routing
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 
@@ -91,7 +57,7 @@ detailed_route \
 # Antennas left by the detailed route get diodes and a second route
 if {[check_antennas] > 0} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_placement
   filler_placement $fill_masters
   global_connect

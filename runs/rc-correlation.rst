@@ -59,6 +59,18 @@ repairs now work against an estimate that agrees with sign-off's
 extraction, so later stages see the long wires as they are. The effect on
 the next runs is in their own records.
 
+Library revision
+----------------
+
+With the same database and sign-off's own slow SPEF, OpenSTA in the flow
+reads route-4's worst path at -0.67 ns without derate, where sign-off
+reports -0.46 ns with its 5% derate. The wires agree, and the difference is
+the standard-cell and SRAM Liberty: the flow reads the kit's files under
+``libs.ref`` (revision 0.1.4 of the cell library), and sign-off reads the
+flow platform's copies (revision 0.1.3), whose cells are a few percent
+faster at the slow corner. We keep the kit's newer files in the flow, so its
+timing stays on the safe side of sign-off's by about 0.2 ns on long paths.
+
 Not checked: the fit is made on one routed design at the slow corner. The
 typical and fast corners rest on sign-off's capacitance scales, and the
 spread of 19.5% on single nets remains, so a single net can still be read
