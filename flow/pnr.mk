@@ -5,7 +5,8 @@ SYNTH_NETLIST ?= build/synth/kaweah_rbn.v
 SDC_FUNC ?= constraints/kaweah_rbn_func.sdc
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC_FUNC)
-PNR_THREADS ?= 8
+# Results repeat exactly only at a fixed thread count.
+PNR_THREADS ?= 4
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
