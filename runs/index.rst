@@ -5,8 +5,10 @@ Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
 route-2, route-4, route-5 and eco-1 are signoff's (extracted parasitics,
 worst hold over the corners). The cts rows are the flow's own estimates,
-route-3 gives the flow's repair on the global route, and eco-2 the flow's
-own extraction. WNS and TNS are in ns, cell area in um2 without macros and
+route-3 gives the flow's repair on the global route, and eco-2 and eco-3
+the flow's own extraction. From place-10 on, the flow's rows use wire
+figures fitted to the extraction (runs/rc-correlation.rst) and read long
+paths worse than earlier rows did. WNS and TNS are in ns, cell area in um2 without macros and
 fill. Overflow is the global-route estimate. The records below explain the
 runs that decided something.
 
@@ -32,6 +34,18 @@ route-3    global rt.  -1.03    -31.0    n/a       0         n/a   n/a          
 eco-2      ECO         -0.62    -3.8     0.00      0         n/a   559,409       on route-2, flow's extraction, not judged
 route-4    sign-off    -0.46    -0.5     +0.023    0         0     560,015       make signoff from a clean checkout
 route-5    sign-off    -0.43    -0.4     +0.032    0         n/a   n/a           route-4's tree, 0.4 ns margin, partial run
+place-10   placement   -1.31    -10.9    -0.36     n/a       n/a   521,471       fitted wires, capture registers moved late
+cts-10     clock tree  -3.03    -67.2    +0.05     n/a       n/a   563,119       tree and repair on place-10
+place-11   placement   -0.11    -0.5     -0.26     n/a       n/a   522,921       capture registers placed first
+cts-11     clock tree  -1.10    -16.5    +0.05     n/a       n/a   563,353       rebuffer chains spread by legalization
+place-12   placement   -0.52    -2.6     -0.31     n/a       n/a   514,489       merged RTL, repair without rebuffering
+cts-12     clock tree  -0.61    -5.5     +0.04     n/a       n/a   550,774       tree and repair on place-12
+place-13   placement   -0.47    -2.5     -0.31     n/a       n/a   514,482       merged RTL, rebuffer chains removed
+cts-13     clock tree  -0.60    -6.0     +0.04     n/a       n/a   550,836       tree and repair on place-13
+place-14   placement   -0.44    -2.7     -0.28     n/a       n/a   514,078       place-13 without group logic in the regions
+cts-14     clock tree  -0.81    -10.1    +0.04     n/a       n/a   551,846       tree and repair on place-14
+route-6    sign-off    +0.140   0.0      +0.027    0         n/a   n/a           route of cts-13, partial run
+eco-3      ECO         -0.98    -3.9     0.00      n/a       0     560,276       on route-4, flow's extraction, incremental route
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -50,6 +64,9 @@ Records
    route-2
    eco-2
    route-4
+   rc-correlation
+   eco-3
+   route-6
 
 .. image:: route-4.png
    :alt: Routed design, run route-4
