@@ -565,9 +565,13 @@ adjustments, and the router took them round the macros on Metal5 (run
 route-1).
 
 The channel holds the write registers and the read capture registers in rows
-along both pin edges. Each column's read scheduler sits in the channel between
-its two macros' address pins, so the loop's wire into ``A_ADDR`` stays within
-about 250 um. The plane sequencer, group hold registers and lanes sit between
+along both pin edges. Each capture register is placed before the rest of the
+logic, in one of the two rows nearest its macro's ``A_DOUT`` pin, because a
+macro output may drive only 64 fF. Each column's read scheduler sits in the
+channel between its two macros' address pins, so the loop's wire into
+``A_ADDR`` stays within about 250 um. The row clamp, four-way minimum and row
+comparison of the held group read only that column's rows, so they are
+placed in the same region. The plane sequencer, group hold registers and lanes sit between
 and east of the schedulers, and the output registers at the east edge. The
 west strip holds the input registers, packet decoder, per-scan registers and
 rebinner, whose write words travel east along the channel and are registered

@@ -46,6 +46,7 @@ place-14   placement   -0.44    -2.7     -0.28     n/a       n/a   514,078      
 cts-14     clock tree  -0.81    -10.1    +0.04     n/a       n/a   551,846       tree and repair on place-14
 route-6    sign-off    +0.140   0.0      +0.027    0         n/a   n/a           route of cts-13, partial run
 eco-3      ECO         -0.98    -3.9     0.00      n/a       0     560,276       on route-4, flow's extraction, incremental route
+eco-4      sign-off    +0.156   0.0      +0.047    n/a       n/a   557,522       ECO on route-6, partial run
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.

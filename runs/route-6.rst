@@ -77,5 +77,13 @@ Setup WNS, flow's extraction (ns)  n/a        n/a        n/a        n/a        -
 Cell area after the tree (um2)     563,353    550,774    550,836    551,846    n/a
 =================================  =========  =========  =========  =========  =========
 
-Not checked on route-6: DRC, LVS and the function checks, which the full
+Eco-4 ran the ECO stage on route-6. By the flow's extraction it found two
+setup endpoints at -0.075 ns and ten hold endpoints, swapped pins on ten
+cells and put in ten hold buffers, routed the 20 changed nets in place (no
+violation after the sixth pass), and found and repaired one antenna net.
+Sign-off on its database, partial as above with the placement, routing,
+exceptions, constrained and sdc checks added, passed every check it ran,
+with setup at +0.156 ns and hold at +0.047 ns.
+
+Not checked on route-6 and eco-4: DRC, LVS and the function checks, which the full
 run from a clean checkout covers.
