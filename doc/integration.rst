@@ -13,9 +13,11 @@ timing budgets in the specification.
 Unless the text names another source, every figure below comes from
 ``make views integration-figures``, which writes its tables to
 ``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
-``chains.txt`` and ``density.txt``). The figures are from the routed database of run route-4
-(commit ``0b5e519``). When the final database changes, the tables are made
-again and copied here as they stand.
+``chains.txt`` and ``density.txt``). The figures are from run route-7
+(commit ``9bb3b2a``), whose final database is the ECO stage's
+(``build/pnr/7_eco.odb``) and whose hand-off GDS is ``build/pnr/8_final.gds``
+with the kit's fill added by ``make views``. When the final database changes,
+the tables are made again and copied here as they stand.
 
 Outline and orientation
 =======================
@@ -95,8 +97,8 @@ The block draws nothing on TopVia2 or TopMetal2, so TopMetal2 belongs wholly
 to the chip. The chip's TopMetal2 straps run west to east across the block and
 must cross every one of the 50 straps, with TopVia2 cuts wherever a TopMetal2
 strap of a rail crosses a TopMetal1 strap of the same rail. The static IR drop
-that sign-off measured in run route-4 (1.19 mV on ``VDD`` and 0.91 mV on
-``VSS`` at 29.95 mW, typical corner) was computed with the supply applied at
+that sign-off measured in run route-7 (1.06 mV on ``VDD`` and 1.07 mV on
+``VSS`` at 29.7 mW, typical corner) was computed with the supply applied at
 all 25 TopMetal1 pins of each rail. It holds only when the chip feeds every
 strap. The chip's own drop down to the straps adds to the block's, so the
 chip's budget for the supply must hold both.
@@ -128,20 +130,20 @@ reaches every scan flop) or launch an east or north output.
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
 ========================  ======  =====  ========  ======  =====  =====
-All registers and macros  slow    3105   1.627     2.264   1.971  0.409
-West input registers      slow    73     1.806     2.250   1.943  0.202
-East output registers     slow    71     1.640     2.007   1.875  0.156
-North output registers    slow    15     1.825     2.121   1.979  0.068
-Model's clock tree arcs   slow           1.713     2.174
-All registers and macros  fast    3105   0.710     0.970   0.853  0.153
-West input registers      fast    73     0.783     0.969   0.848  0.072
-East output registers     fast    71     0.719     0.881   0.821  0.063
-North output registers    fast    15     0.787     0.913   0.853  0.022
-Model's clock tree arcs   fast           0.747     0.932
+All registers and macros  slow    3089   1.506     2.198   1.882  0.470
+West input registers      slow    72     1.526     2.166   2.003  0.419
+East output registers     slow    69     1.746     2.049   1.921  0.073
+North output registers    slow    15     1.868     2.172   1.998  0.072
+Model's clock tree arcs   slow           1.586     2.176
+All registers and macros  fast    3089   0.658     0.961   0.824  0.198
+West input registers      fast    72     0.668     0.941   0.868  0.168
+East output registers     fast    69     0.758     0.906   0.842  0.040
+North output registers    fast    15     0.802     0.942   0.863  0.033
+Model's clock tree arcs   fast           0.693     0.954
 ========================  ======  =====  ========  ======  =====  =====
 
-All times are in ns. The ``clk`` pin presents 164 fF at the slow corner and
-142 fF at the fast corner (the models' pin capacitance), most of it the wire
+All times are in ns. The ``clk`` pin presents 175 fF at the slow corner and
+150 fF at the fast corner (the models' pin capacitance), most of it the wire
 from the west edge to the tree's first buffers in the core.
 
 Reset
@@ -207,18 +209,18 @@ port of the interface, in ns at the ``clk`` pin.
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
-``vf_data[63:0]``  slow    -0.377       -0.377       -0.227         0.884       0.884       1.022
-``vf_data[63:0]``  fast    -0.236       -0.236       -0.172         0.415       0.415       0.475
-``vf_valid``       slow    -0.330       -0.330       -0.178         1.312       1.312       1.431
-``vf_valid``       fast    -0.272       -0.272       -0.211         0.612       0.612       0.663
-``vf_tag``         slow    -0.222       -0.222       -0.065         0.814       0.814       0.958
-``vf_tag``         fast    -0.193       -0.193       -0.127         0.394       0.394       0.456
-``rst_n``          slow    0.300        0.300        0.483          0.850       0.850       0.990
-``rst_n``          fast    -0.006       -0.006       0.069          0.405       0.405       0.465
-``scan_en``        slow    1.816        1.815        1.950          1.208       1.208       1.325
-``scan_en``        fast    0.735        0.735        0.795          0.592       0.592       0.642
-``scan_in[7:0]``   slow    -0.735       -0.735       -0.598         1.155       1.155       1.300
-``scan_in[7:0]``   fast    -0.358       -0.357       -0.299         0.517       0.517       0.579
+``vf_data[63:0]``  slow    -0.252       -0.252       -0.088         0.975       0.975       1.121
+``vf_data[63:0]``  fast    -0.196       -0.196       -0.128         0.445       0.445       0.508
+``vf_valid``       slow    0.084        0.084        0.240          1.017       1.017       1.134
+``vf_valid``       fast    -0.122       -0.122       -0.059         0.503       0.503       0.553
+``vf_tag``         slow    0.402        0.403        0.575          0.526       0.526       0.668
+``vf_tag``         fast    0.021        0.021        0.090          0.286       0.286       0.347
+``rst_n``          slow    0.698        0.698        0.884          0.915       0.915       1.057
+``rst_n``          fast    0.140        0.140        0.216          0.426       0.426       0.487
+``scan_en``        slow    2.393        2.393        2.606          1.187       1.187       1.347
+``scan_en``        fast    0.926        0.925        1.015          0.518       0.518       0.588
+``scan_in[7:0]``   slow    -0.725       -0.725       -0.592         1.286       1.286       1.376
+``scan_in[7:0]``   fast    -0.350       -0.350       -0.292         0.584       0.584       0.624
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 
 The outputs are compared at the SDC's load. The model holds one delay for
@@ -228,22 +230,22 @@ the rising and falling edge and the ports of the interface.
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
-``bp_sample[63:0]``     slow    40    2.592      2.412      2.556      2.341      2.684        2.224
-``bp_sample[63:0]``     fast    40    1.115      1.040      1.098      1.001      1.153        0.951
-``bp_valid``            slow    40    2.488      2.451      2.453      2.385      2.576        2.266
-``bp_valid``            fast    40    1.075      1.060      1.058      1.022      1.111        0.971
-``bp_first``            slow    40    2.532      2.492      2.498      2.424      2.623        2.302
-``bp_first``            fast    40    1.091      1.075      1.075      1.036      1.129        0.985
-``scan_out[7:0]``       slow    10    2.677      2.404      2.672      2.363      2.805        2.244
-``scan_out[7:0]``       fast    10    1.145      1.040      1.142      1.013      1.199        0.962
-``st_error[5:0]``       slow    10    4.225      3.292      4.210      3.241      4.420        3.079
-``st_error[5:0]``       fast    10    1.647      1.330      1.641      1.300      1.723        1.235
-``st_ring_count[8:0]``  slow    10    4.744      3.241      4.728      3.197      4.964        3.037
-``st_ring_count[8:0]``  fast    10    1.844      1.328      1.838      1.300      1.930        1.235
+``bp_sample[63:0]``     slow    40    2.726      2.483      2.679      2.406      2.813        2.286
+``bp_sample[63:0]``     fast    40    1.168      1.077      1.148      1.035      1.206        0.984
+``bp_valid``            slow    40    2.633      2.585      2.593      2.513      2.722        2.388
+``bp_valid``            fast    40    1.124      1.104      1.105      1.065      1.161        1.012
+``bp_first``            slow    40    2.581      2.538      2.543      2.466      2.670        2.343
+``bp_first``            fast    40    1.108      1.091      1.091      1.051      1.146        0.999
+``scan_out[7:0]``       slow    10    3.580      2.440      3.577      2.396      3.756        2.276
+``scan_out[7:0]``       fast    10    1.428      1.059      1.426      1.027      1.497        0.975
+``st_error[5:0]``       slow    10    3.807      3.123      3.794      3.070      3.983        2.916
+``st_error[5:0]``       fast    10    1.510      1.289      1.504      1.259      1.579        1.196
+``st_ring_count[8:0]``  slow    10    3.904      3.068      3.890      3.008      4.085        2.858
+``st_ring_count[8:0]``  fast    10    1.558      1.283      1.553      1.256      1.630        1.193
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 
-In run route-4 the input arcs equal the block's own timing without the
-derate to within 1 ps, and the output arcs lie up to 0.04 ns above the
+In run route-7 the input arcs equal the block's own timing without the
+derate to within 1 ps, and the output arcs lie up to 0.05 ns above the
 block's latest path, so they are safe for setup. Two things are missing from
 the models, and the chip must cover them:
 
@@ -257,8 +259,8 @@ the models, and the chip must cover them:
 ==========  ===========  ==========  =============  ===============
 Corner      Input setup  Input hold  Output latest  Output earliest
 ==========  ===========  ==========  =============  ===============
-slow        0.183        0.145       0.220          0.213
-fast        0.075        0.062       0.086          0.095
+slow        0.213        0.160       0.181          0.211
+fast        0.090        0.071       0.072          0.094
 ==========  ===========  ==========  =============  ===============
 
 The chip either adds these margins (in ns, worst interface) to its checks
@@ -280,15 +282,15 @@ reset must follow every shift.
 =====  ==============  ===============  =====
 Chain  Input           Output           Flops
 =====  ==============  ===============  =====
-0      ``scan_in[0]``  ``scan_out[0]``  387
-1      ``scan_in[1]``  ``scan_out[1]``  387
-2      ``scan_in[2]``  ``scan_out[2]``  388
-3      ``scan_in[3]``  ``scan_out[3]``  387
-4      ``scan_in[4]``  ``scan_out[4]``  387
-5      ``scan_in[5]``  ``scan_out[5]``  388
-6      ``scan_in[6]``  ``scan_out[6]``  387
-7      ``scan_in[7]``  ``scan_out[7]``  388
-All                                     3099
+0      ``scan_in[0]``  ``scan_out[0]``  385
+1      ``scan_in[1]``  ``scan_out[1]``  385
+2      ``scan_in[2]``  ``scan_out[2]``  386
+3      ``scan_in[3]``  ``scan_out[3]``  385
+4      ``scan_in[4]``  ``scan_out[4]``  385
+5      ``scan_in[5]``  ``scan_out[5]``  386
+6      ``scan_in[6]``  ``scan_out[6]``  385
+7      ``scan_in[7]``  ``scan_out[7]``  386
+All                                     3083
 =====  ==============  ===============  =====
 
 ``scan_en`` must be held at 0 in functional mode, and ``scan_in`` can be tied
@@ -319,13 +321,13 @@ edge.
 =========  =====  =====  =====  =============  ==============
 Layer      Drawn  Fill   Total  Lowest window  Highest window
 =========  =====  =====  =====  =============  ==============
-Activ      30.7%  3.3%   34.0%  32.4%          35.7%
-GatPoly    20.8%  2.0%   22.8%  21.4%          24.3%
-Metal1     26.2%  3.8%   30.0%  28.2%          34.1%
-Metal2     16.9%  10.8%  27.7%  22.6%          35.9%
-Metal3     20.0%  9.0%   29.0%  25.4%          35.8%
-Metal4     19.1%  11.1%  30.1%  25.3%          39.3%
-Metal5     11.1%  16.9%  28.0%  25.6%          31.9%
+Activ      30.7%  3.3%   34.0%  32.4%          35.6%
+GatPoly    20.8%  2.0%   22.8%  21.4%          24.2%
+Metal1     26.2%  3.8%   30.0%  28.4%          34.1%
+Metal2     17.0%  10.6%  27.5%  22.4%          35.7%
+Metal3     19.9%  8.9%   28.8%  25.2%          35.7%
+Metal4     19.2%  10.7%  29.9%  25.2%          39.2%
+Metal5     10.9%  17.4%  28.3%  25.5%          31.9%
 TopMetal1  5.5%   26.8%  32.3%  31.8%          33.1%
 TopMetal2  0.0%   0.0%   0.0%   0.0%           0.0%
 =========  =====  =====  =====  =============  ==============
@@ -336,7 +338,7 @@ procedures inside the die less a 3 um margin. No fill is placed on Activ,
 GatPoly or Metal1 to Metal4 over the SRAM macros, which carry their own.
 
 With the kit's fill the block stays below the kit's global minimum density of
-35% on Activ and on Metal1 to Metal5, and Metal2 falls to 22.6% in its lowest
+35% on Activ and on Metal1 to Metal5, and Metal2 falls to 22.4% in its lowest
 800 um window against the minimum of 25% (SG13G2 layout rules, sections 5.6
 and 5.16 to 5.18). The chip's density check must count the block as it is, and
 the chip's own area has to make up the global figures. The maxima (55% for
@@ -439,10 +441,12 @@ timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
 ``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
 handed off.
 
-On run route-4, ``make views`` took 34 minutes, 31 of them in the kit's fill
-procedures, and every check of ``make check-views`` passed.
-``make check-views-bad`` then saw each check fail on its fault, with these
-lines among others::
+In run route-7, ``make views`` ran alongside sign-off, as ``make signoff``
+starts it, and took 27 minutes by the timestamps of its log, 26 of them in
+the kit's fill procedures. Every check of ``make check-views`` passed.
+``make signoff`` runs ``make check-views-bad`` only once sign-off has ended,
+and in route-7 it had not yet run when these figures were taken. In run
+route-4 it saw each check fail on its fault, with these lines among others::
 
    FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
    FAIL  lef gate area: vf_data[0]
@@ -451,9 +455,10 @@ lines among others::
 
 What was not checked:
 
-* The filled GDS has not been through the kit's DRC or LVS. Sign-off judges
-  the GDS named in its configuration, which is the flow's GDS without the
-  block's fill.
+* The kit's DRC and LVS were not run on the filled GDS. Sign-off judges the
+  GDS named in its configuration, which is ``build/pnr/8_final.gds`` without
+  the block's fill.
+* ``make check-views-bad`` was not run on the views of route-7.
 * The antenna values were not compared with a second tool, and the chip's
   router has not read them.
 * The SPEF was made with sign-off's extraction settings but was not compared

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
-route-2, route-4, route-5 and eco-1 are signoff's (extracted parasitics,
+route-2, route-4 to route-7, eco-1 and eco-4 are signoff's (extracted parasitics,
 worst hold over the corners). The cts rows are the flow's own estimates,
 route-3 gives the flow's repair on the global route, and eco-2 and eco-3
 the flow's own extraction. From place-10 on, the flow's rows use wire
@@ -47,6 +47,7 @@ cts-14     clock tree  -0.81    -10.1    +0.04     n/a       n/a   551,846      
 route-6    sign-off    +0.140   0.0      +0.027    0         n/a   n/a           route of cts-13, partial run
 eco-3      ECO         -0.98    -3.9     0.00      n/a       0     560,276       on route-4, flow's extraction, incremental route
 eco-4      sign-off    +0.156   0.0      +0.047    n/a       n/a   557,522       ECO on route-6, partial run
+route-7    sign-off    +0.155   0.0      +0.047    0         0     557,527       make signoff from a clean checkout, SIGNOFF PASS
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -68,6 +69,7 @@ Records
    rc-correlation
    eco-3
    route-6
+   route-7
 
-.. image:: route-4.png
-   :alt: Routed design, run route-4
+.. image:: route-7.png
+   :alt: Final layout, run route-7

@@ -9,51 +9,61 @@ tilted planes with four lanes, so that the backprojector on its east edge gets
 8,192 plane samples per view. A ring of per-view plane parameters in two
 256x64 SRAMs is refilled by packets in the input stream.
 
-![Routed design, run route-4](runs/route-4.png)
+![Final layout, run route-7](runs/route-7.png)
 
-The picture is the routed database of run route-4: the four view-buffer
+The picture is the final database of run route-7: the four view-buffer
 macros around the central channel, the ring macros at the north and south
 edges with their words in the 80 um street between the columns, the input
 logic on the west and the lanes on the east.
 
 ## Targets and results
 
-The design is **not signed off**. Run route-4 is `make signoff` from a clean
-checkout of commit `0b5e519`: synthesis, the flow to GDS and the hand-off
-views, the whole `signoff run` in both modes at every corner, and the own
-checks (runs/route-4.rst). Sign-off passed every check except slack,
-electrical, antenna and rtl, which stand in `signoff/pending` with their
-figures; `runs/signoff.csv` holds the run's recorded figures.
+The design is **signed off**. Run route-7 is `make signoff` from a clean
+checkout of commit `9bb3b2a`, release 1.0: synthesis, the layout stages to
+the ECO stage's database, the GDS and the hand-off views, the whole `signoff
+run` in both modes at every corner, and the own checks. It gave `SIGNOFF
+PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults and record
+not applicable) and every own check passed and failed on its bad input
+(runs/route-7.rst). `signoff/pending` is empty. `runs/signoff.csv` holds the
+run's recorded figures.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | -0.46 ns on one endpoint (`u_read_sched_a.z` to `u_view_buffer.group_up[1]`); every other endpoint met | route-4 |
-| Row-position loop, one cycle, no exception | slack >= 0 | met at sign-off; +0.36 to +0.95 ns at the four macros without the 5% derate, no delay cell on it | route-4 |
-| Hold, every corner, 50 ps uncertainty | slack >= 0 | met in both modes at every corner | route-4 |
-| Shift mode, 40 ns | slack >= 0 | met | route-4 |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | slew and fanout met; 2 pins over capacitance (348.7 fF of 300 on a placement buffer, 66.3 fF of 64 on a macro output) | route-4 |
-| Clock slew at typical | 150 ps | met | route-4 |
+| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | +0.155 ns, every endpoint met in both modes | route-7 |
+| Row-position loop, one cycle, no exception | slack >= 0 | met at sign-off; +0.48 to +0.69 ns at the four macros with the kit's Liberty and without the derate, no delay cell on it (`make loop-slack`) | route-7 |
+| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.047 ns, met in both modes at every corner | route-7 |
+| Shift mode, 40 ns | slack >= 0 | met | route-7 |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | route-7 |
+| Clock slew at typical | 150 ps | met | route-7 |
 | Throughput | 4,096 cycles per view | 4,096 | bench, `+test=sustained_workload` |
 | Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | bench, all twelve runs |
-| Size | about 31,000 cells | 27,412 by the size check, 28,625 synthesized with buffers (LANES = 4) | route-4 |
-| Outline | 1.6:1 at 54% start utilization | 1.6002:1, 53.99%, die 1,941.60 x 1,213.38 um | `make measure-targets`, route-4 |
+| Size | about 31,000 cells | 28,296 synthesized with buffers, 27,105 by the size check (LANES = 4) | route-7 |
+| Outline | 1.6:1 at 54% start utilization, fixed at RTL freeze | die 1,941.60 x 1,213.38 um (2,355,899 um2), core 1,881.12 x 1,175.58 um, 1.6002:1, 53.84% | `make measure-targets`, route-7 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-floorplan`, routing check |
 | Grid layers | Metal5 and TopMetal1 | Metal5 and TopMetal1 | `make check-floorplan` |
-| Static IR drop | 36 mV (3%) per rail | 1.19 mV (0.10%) on VDD, 0.91 mV (0.08%) on VSS, at 29.95 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | route-4 |
-| DRC, LVS | no marker, no mismatch | DRC passes (862 rules, 0 markers, without the density rules, which the configuration does not ask for); LVS passes | route-4 |
-| Antennas | no violation | 2 nets, worst ratio 527.4 of 200 | route-4 |
-| Scan | full scan, eight chains | 3,099 flops in 8 chains of 387 and 388, shift simulated through every chain | `make scan-shift` |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with the convex saturation excluded | route-4 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught, three survivors (below) | route-4 |
-| Gate-level bench | every run on both netlists | passes | route-4 |
+| Static IR drop | 36 mV (3%) per rail | 1.06 mV (0.09%) on VDD, 1.07 mV (0.09%) on VSS, at 29.71 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | route-7 |
+| DRC, LVS | no marker, no mismatch | DRC passes (without the density rules, which the configuration does not ask for); LVS passes | route-7 |
+| Antennas | no violation | none | route-7 |
+| rtl and equivalence | every register shown equal | both pass; in rtl 362 of 11,058 compare points rest on 20,000 random cycles | route-7 |
+| Scan | full scan, eight chains | 3,083 flops in 8 chains of 385 and 386, shift simulated through every chain | `make scan-shift`, route-7 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, with the convex saturation excluded | route-7 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught, three survivors (below) | route-7 |
+| Gate-level bench | every run on both netlists | passes | route-7 |
+
+The plan estimated about 31,000 cells. Trial synthesis of the complete RTL
+gave 24,834 cells with four lanes and 20,215 with two (runs/synthesis-size.rst),
+so the design uses four lanes, the top of the accepted range and the nearer
+to the estimate. Tighter ABC targets and the two-cycle lane product brought
+the four-lane netlist to about 28,300 cells, still under the estimate.
 
 ## RTL freeze
 
-The RTL has been frozen since commit `a7a3567`. At 54% start utilization its
-synthesized netlist (407,222 um2 of cells and 786,771 um2 of macros) gives a
-core of 1,881.12 x 1,175.58 um (2,211,407 um2) in a die of 1,941.60 x
-1,213.38 um (2,355,899 um2), measured by `make measure-targets` on the
-floorplan of run route-4. These are the outline figures for the targets.
+The RTL was frozen at commit `a7a3567` and changed once since, in `ccd2d92`,
+because sign-off's rtl check could not pair registers that always held equal
+values: the curvature and plane spacing are now held at the width that the
+ring gives them and sign-extended after the register, and the wedge's tag
+stages are packed arrays. Ports, latency and outputs are unchanged. The
+outline is fixed at the frozen netlist's figures (doc/spec.rst, Die size).
 
 ## Tools and commands
 
@@ -67,9 +77,10 @@ SG13G2 kit under `$PDK_ROOT`.
 | `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, placement, scan stitching |
-| `make cts route gds views` | clock tree, routing, GDS, and the hand-off views (LEF, netlist, SDC, SPEF and Liberty for the slow and fast corners) in `build/pnr/views` |
-| `make eco` | the ECO stage on the routed database, kept out of the chain (below) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/kaweah_rbn.toml` and the project's own checks |
+| `make cts route eco gds` | clock tree, routing, the ECO stage on an extraction of the routed database, and the GDS of the ECO stage's database |
+| `make views` | the hand-off views in `build/pnr/views`: GDS with the kit's fill, LEF with antenna figures, netlists with and without physical cells, SDC of each mode, SPEF and Liberty for the slow and fast corners, each checked; doc/integration.rst |
+| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/kaweah_rbn.toml` with the views written alongside, and the project's own checks |
+| `make loop-slack` | the row-position loop's slack at each macro on sign-off's database |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
 | `make own-checks own-checks-bad` | the own checks, and each check on its bad input |
@@ -92,36 +103,23 @@ SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- Setup misses by 0.46 ns on one endpoint, `u_read_sched_a.z[3][22]` to
-  `u_view_buffer.group_up[1]` (the row-above flags of the held group). Two
-  small gates on it drive 82 fF and 109 fF of routed wire. The route stage's
-  repair on global-route wires saw this path as met, and the extraction is
-  about 0.5 ns slower there (runs/route-4.rst).
-- Two nets are over the antenna ratio (527.4 and 316.2 of 200) and two pins
-  over their capacitance limit (348.7 fF of 300, 66.3 fF of 64), after the
-  route stage's antenna passes and repair.
-- The rtl check reports 68 registers: synthesis merged registers that always
-  hold equal values (the sign copies of `plane_d`, `plane_z` and `step`, and
-  wedge row bits), so 60 have no partner, and by our reading the 8 reported
-  as different read such registers. Equiv and gatesim pass. Not proved, so
-  open. Keeping the copies apart in synthesis is the next step.
-- The ECO stage (`make eco`) repairs on an extraction of the routed wires
-  but must route the whole design again, since the detailed router stops on
-  the first route's pin patches when it is given a routed database
-  (DRT-1010). On route-2 it moved setup only from -0.73 to -0.62 ns by its
-  own extraction (runs/eco-2.rst), so it stays out of the chain, and the GDS
-  and views come from the route stage.
-- `signoff/pending` lists every open check with its figure.
-- Mutant survivors: a capture register's clock-gate enable held at 1 (the
-  macro's output holds between reads, so the register reloads the same word),
-  lane 3's `valid_h` reset value inverted (it only opens lane 3's clock gate
-  during reset), and `row_next[0] == TOP_ROW` held at 0 in column A (the extra
-  read then repeats row 14 of the even bank into a register whose word is not
-  used). By our reading of the RTL none of them can change an output; this
-  is reasoning, not a proof.
+- The three mutant survivors are judged harmless by reading the RTL only: a
+  capture register's clock-gate enable held at 1 (the macro's output holds
+  between reads, so the register reloads the same word), lane 3's `valid_h`
+  reset value inverted (it only opens lane 3's clock gate during reset), and
+  `row_next[0] == TOP_ROW` held at 0 in column A (the extra read repeats a
+  row into a register whose word is not used). This is reasoning, not a
+  proof, and no test kills them yet.
+- The views' GDS carries the kit's fill, but DRC and LVS ran on the GDS
+  without it, and the density rules were not checked. After fill, every
+  signal layer and Activ stays under the kit's 35% global minimum
+  (doc/integration.rst).
 - The kit ships the SRAMs' fast view at -55 C only; it stands in for the
   fast corner at -40 C.
 - IR drop is measured with every TopMetal1 supply pin as a source, not with
   the chip's bump positions, which the block does not know.
 - The scan chains have no lockup latches and ignore clock-gate domains; the
   shift simulation runs on the routed netlist with an ideal clock.
+- The flow times with the kit's Liberty (cell library revision 0.1.4) and
+  sign-off with the flow platform's copies (revision 0.1.3), which read about
+  0.2 ns faster on long paths (runs/rc-correlation.rst).
