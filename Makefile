@@ -31,7 +31,7 @@ export SYNTH_DIR SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 # ABC hangs in a long temporary path when TERM is unset.
 export TMPDIR := /tmp
 
-.PHONY: synth bench model-test early ci signoff
+.PHONY: synth bench model-test early ci signoff formal formal-bad
 
 synth: $(SYNTH_NETLIST)
 
@@ -49,6 +49,13 @@ bench:
 
 model-test:
 	python3 -m unittest discover -s model
+
+# Proofs of the clock-gate and read tables and of the mutant check's survivors,
+# each in build/formal/NAME; an undecided proof fails
+PROOFS := macro_hold gate_rules read_rules capture_gate third_read
+
+formal:
+	@status=0; for proof in $(PROOFS); do echo "== $$proof"; formal/run.sh $$proof || status=1; done; exit $$status
 
 early: $(PNR_DIR)/4_place.odb
 	signoff run $(CONFIG) --early $(PNR_DIR)/4_place.odb
@@ -68,7 +75,7 @@ OUTLINE_DB ?= $(PNR_DIR)/6_route.odb
 
 .PHONY: own-checks own-checks-bad four-state scan-shift measure-targets
 
-own-checks: four-state scan-shift measure-targets
+own-checks: four-state scan-shift measure-targets formal
 
 four-state:
 	scripts/four_state_sim.sh
@@ -89,7 +96,16 @@ define must_fail
 	@echo "$(2): fails as it must"
 endef
 
-own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb
+# Each proof on a copy of the RTL or of a model changed to break it
+formal-bad:
+	$(call must_fail,formal/run.sh macro_hold write-through,formal_write_through,failed assertion macro_hold_proof)
+	$(call must_fail,formal/run.sh gate_rules capture-open,formal_capture_open,failed assertion gate_rules_proof)
+	$(call must_fail,formal/run.sh gate_rules lane-reset,formal_lane_reset,failed assertion gate_rules_proof)
+	$(call must_fail,formal/run.sh read_rules top-clamp,formal_top_clamp,failed assertion read_rules_proof)
+	$(call must_fail,formal/run.sh capture_gate capture-missed,formal_capture_missed,failed assertion capture_gate_proof)
+	$(call must_fail,formal/run.sh third_read spread-read,formal_spread_read,failed assertion third_read_proof)
+
+own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb formal-bad
 	$(call must_fail,scripts/four_state_sim.sh --skip-reset,four_state_skip_reset,bp_valid = x)
 	$(call must_fail,scripts/four_state_sim.sh --rtl-edit tests/cases/four_state_lost_reset.sed,four_state_lost_reset,st_ring_count = x)
 	$(call must_fail,scripts/scan_shift_sim.sh --db $(PNR_DIR)/4_place.odb --chains-edit tests/cases/scan_chain_short.awk,scan_chain_short,chain 3: [0-9]* flops.*[1-9][0-9]* mismatches)

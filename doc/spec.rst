@@ -371,6 +371,39 @@ all three rows in registers in the same cycle. The even bank is read in every
 cycle A; at the top clamp its address saturates to row 14, a word that no
 channel uses, so row 16 is never addressed.
 
+Reads
+-----
+
+Only the column of the view being read is read, and every read is one of the
+table below. The macros of the other pair are left to the writes of the next
+view. ``A_MEN`` is high only for a read or a write, and ``A_REN`` only for a
+read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Cycle of the group
+     - Even macro of the column
+     - Odd macro of the column
+   * - A
+     - the even one of rows kmin and kmin + 1 (row 14 when kmin = 15)
+     - the odd one of rows kmin and kmin + 1
+   * - B, third row needed
+     - row kmin + 2, if kmin is even
+     - row kmin + 2, if kmin is odd
+   * - B, otherwise
+     - no read
+     - no read
+
+The third row is needed when some channel has k_j = kmin + 1 and kmin <= 13.
+A group therefore makes two or three reads, and a view 4,096 reads in cycles A
+(2,048 on each macro of its pair) and one read in cycle B for each group that
+needs a third row. In the example above, the group makes three reads (rows 3
+and 4 in cycle A, row 5 in cycle B). A group at rows 14 and 15 makes two reads,
+since row 16 does not exist, and so does a group whose channels all lie in one
+row.
+
 The single-cycle loop
 ---------------------
 
@@ -493,8 +526,70 @@ Valid bits, counters, pointers and state machines are clocked by the ungated
 clock. A word left in a stage when the input pauses therefore still reaches the
 next stage, and a reset reaches all registers whatever the traffic. The gated
 groups are the rebinner datapath, the write gather, the recurrence registers of
-each column, the plane start values, the lane datapath and the per-scan
-registers.
+each column, the plane start values, the lane datapath, the per-scan registers,
+the ring's staging and prefetch registers, and the read capture and group hold
+registers of the view buffer.
+
+Each gate is open in every cycle in which ``rst`` is high, and otherwise
+exactly in the cycles of the table below. A gate that opens more often costs
+power even where it changes no output, so these cycles are part of the
+specification. An event counts
+only outside reset, and a reset ends the cycles that an earlier event holds
+open. With ``scan_en`` high every gate is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 26 38
+
+   * - Gate
+     - Registers behind it
+     - Open in the cycle in which
+   * - ``u_config.u_written_gate``
+     - written per-scan registers
+     - a ``REG_WRITE`` packet with a known index (0 to 5) is in the input
+       register
+   * - ``u_config.u_active_gate``
+     - active per-scan registers
+     - word 0 of a view is in the input register
+   * - ``u_wedge.u_data_gate``
+     - rebinner datapath
+     - a data word is in the input register, and in the three cycles after
+   * - ``u_wedge.u_weight_gate``
+     - channel and view weights
+     - a data word was in the input register in the cycle before
+   * - ``u_ring.u_staged_gate``
+     - staging register (``RING_A``)
+     - a ``RING_A`` packet is in the input register
+   * - ``u_ring.u_pair_gate``
+     - ``RING_B`` fields and bound ends
+     - a ``RING_B`` packet is in the input register
+   * - ``u_ring.u_prefetch_gate``
+     - prefetch register
+     - the ring macros were read at the edge before
+   * - ``u_plane_seq.u_gate``
+     - plane start values
+     - an entry is handed over (``entry_valid``), in the cycle after, and in
+       cycle A of the first group of each plane
+   * - ``u_read_sched_a.u_gate``, ``u_read_sched_b.u_gate``
+     - the column's recurrence registers
+     - cycle A of a group of that column
+   * - ``u_view_buffer.u_gather_gate``
+     - write gather and write address
+     - a rebinned sample arrives (``smp_valid``)
+   * - ``u_view_buffer.g_capture[m].u_capture_gate``
+     - capture register of macro m
+     - macro m was read at the edge before
+   * - ``u_view_buffer.u_hold_gate``
+     - group hold registers
+     - the group's cycle A was two cycles before
+   * - ``g_lane[i].u_lane.u_gate``
+     - lane datapath
+     - a group reaches the lanes (``group_valid``), and in the four cycles
+       after (five with ``LANES`` = 2)
+
+For example, a capture gate opens for one cycle after each read of its macro,
+so a capture register loads once per read. Between reads the macro's
+``A_DOUT`` holds its last word, and the register holds the same word.
 
 Reset
 =====

@@ -44,7 +44,7 @@ figures; `runs/signoff.csv` holds the run's recorded figures.
 | Antennas | no violation | 2 nets, worst ratio 527.4 of 200 | route-4 |
 | Scan | full scan, eight chains | 3,099 flops in 8 chains of 387 and 388, shift simulated through every chain | `make scan-shift` |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with the convex saturation excluded | route-4 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught, three survivors (below) | route-4 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught by the bench; each of the three survivors fails a proof (`make formal-bad`, below) | `signoff run --only design,bench,coverage,mutants` on commit @COMMIT@ |
 | Gate-level bench | every run on both netlists | passes | route-4 |
 
 ## RTL freeze
@@ -59,12 +59,12 @@ floorplan of run route-4. These are the outline figures for the targets.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also uses Yosys (with
-`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP
-SG13G2 kit under `$PDK_ROOT`.
+`read_slang`), SymbiYosys with ABC, z3 and Yices for the proofs, OpenROAD,
+Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation |
+| `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, placement, scan stitching |
 | `make cts route gds views` | clock tree, routing, GDS, and the hand-off views (LEF, netlist, SDC, SPEF and Liberty for the slow and fast corners) in `build/pnr/views` |
@@ -72,7 +72,9 @@ SG13G2 kit under `$PDK_ROOT`.
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/kaweah_rbn.toml` and the project's own checks |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
-| `make own-checks own-checks-bad` | the own checks, and each check on its bad input |
+| `make formal` | the proofs in `formal/` (SymbiYosys), each in `build/formal/NAME`; an undecided proof fails |
+| `make formal-bad` | each proof on a copy of the RTL or of a model that is changed to break it |
+| `make own-checks own-checks-bad` | the own checks, and each check on its bad input (the proofs included) |
 
 `build/` holds every result and can be a link to a cache folder.
 
@@ -86,6 +88,7 @@ SG13G2 kit under `$PDK_ROOT`.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `Makefile` and `flow/pnr.mk` |
 | `scripts/` | own checks: floorplan and scan targets, four-state simulation, scan shift, outline measurement |
+| `formal/` | proofs of the clock-gate and read tables and of the mutant check's survivors, their harnesses and proof models |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
@@ -112,13 +115,28 @@ SG13G2 kit under `$PDK_ROOT`.
   own extraction (runs/eco-2.rst), so it stays out of the chain, and the GDS
   and views come from the route stage.
 - `signoff/pending` lists every open check with its figure.
-- Mutant survivors: a capture register's clock-gate enable held at 1 (the
-  macro's output holds between reads, so the register reloads the same word),
-  lane 3's `valid_h` reset value inverted (it only opens lane 3's clock gate
-  during reset), and `row_next[0] == TOP_ROW` held at 0 in column A (the extra
-  read then repeats row 14 of the even bank into a register whose word is not
-  used). By our reading of the RTL none of them can change an output; this
-  is reasoning, not a proof.
+- Mutant survivors. The mutant check runs only the bench, and the bench
+  sees only the ports (the design check fails a bench that reaches inside the
+  design), so signoff still counts three survivors. Each breaks the
+  specification's gate or read table, and a proof in `formal/` fails on it
+  (`make formal-bad`).
+
+  | Survivor | What changes | Proof that fails on it | Proof of what it cannot change |
+  |---|---|---|---|
+  | 7, capture gate of `u_sram_a_odd` held open | the gate opens in every cycle | `gate_rules` | `capture_gate`: the register already holds the macro's word whenever its gate is closed, so it never differs |
+  | 94, lane 3's `valid_h` set by reset | lane 3's gate opens for three cycles after each reset, and its datapath and valid bits move; by our reading, `bp_sample[63:48]` can then differ while `bp_valid` is low, where the interface gives it no meaning | `gate_rules` | none, since registers differ. By our reading of the RTL no sample that `bp_valid` marks changes; a proof of this did not finish within 15 minutes and is not kept |
+  | 109, channel 0 lost from column A's row-15 test | a third read in cycle B of a group at rows 14 and 15 | `read_rules` | `third_read` with `macro_hold`: the read repeats cycle A's address with no write between, and the capture register already holds that word |
+
+  The proofs run on the whole block from a reset of the specification's
+  minimum length, with the macros reduced to an output register that holds
+  between reads (`macro_hold` shows the kit's 512x64 model does so, and the 256x64 model
+  uses the same core) and the word
+  counter of `rbn_config` cut, so that a view can end after any number of
+  words, which only adds behaviour. `read_rules`
+  and `third_read` cut the plane sequencer's outputs and assume three rules of
+  the specification that are derived, not proved: two cycles per group, the
+  bounds (rows of a group within one row) and the ping-pong timing (no write
+  to a pair while its view is read). Every proof runs with `LANES` = 4.
 - The kit ships the SRAMs' fast view at -55 C only; it stands in for the
   fast corner at -40 C.
 - IR drop is measured with every TopMetal1 supply pin as a source, not with
