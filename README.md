@@ -44,7 +44,7 @@ figures; `runs/signoff.csv` holds the run's recorded figures.
 | Antennas | no violation | 2 nets, worst ratio 527.4 of 200 | route-4 |
 | Scan | full scan, eight chains | 3,099 flops in 8 chains of 387 and 388, shift simulated through every chain | `make scan-shift` |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with the convex saturation excluded | route-4 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught by the bench; each of the three survivors fails a proof (`make formal-bad`, below) | `signoff run --only design,bench,coverage,mutants` on commit @COMMIT@ |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught by the bench; each of the three survivors fails a proof (`make formal-bad`, below) | `signoff run --only design,bench,coverage,mutants` on commit `14fd14d` |
 | Gate-level bench | every run on both netlists | passes | route-4 |
 
 ## RTL freeze
