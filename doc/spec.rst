@@ -533,9 +533,8 @@ registers of the view buffer.
 Each gate is open in every cycle in which ``rst`` is high, and otherwise
 exactly in the cycles of the table below. A gate that opens more often costs
 power even where it changes no output, so these cycles are part of the
-specification. An event counts
-only outside reset, and a reset ends the cycles that an earlier event holds
-open. With ``scan_en`` high every gate is open.
+specification. An event counts only outside reset, and a reset ends the cycles
+that an earlier event holds open. With ``scan_en`` high every gate is open.
 
 .. list-table::
    :header-rows: 1
