@@ -47,7 +47,7 @@ run's recorded figures.
 | rtl and equivalence | every register shown equal | both pass; in rtl 362 of 11,058 compare points rest on 20,000 random cycles | route-7 |
 | Scan | full scan, eight chains | 3,083 flops in 8 chains of 385 and 386, shift simulated through every chain | `make scan-shift`, route-7 |
 | Coverage | 90% of lines and branches | 100% of lines and branches, with the convex saturation excluded | route-7 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught, three survivors (below) | route-7 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught by the bench; each of the three survivors fails a proof (`make formal-bad`, below) | route-7 |
 | Gate-level bench | every run on both netlists | passes | route-7 |
 
 The plan estimated about 31,000 cells. Trial synthesis of the complete RTL
@@ -69,12 +69,12 @@ outline is fixed at the frozen netlist's figures (doc/spec.rst, Die size).
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also uses Yosys (with
-`read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP
-SG13G2 kit under `$PDK_ROOT`.
+`read_slang`), SymbiYosys with ABC, z3 and Yices for the proofs, OpenROAD,
+Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation |
+| `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, placement, scan stitching |
 | `make cts route eco gds` | clock tree, routing, the ECO stage on an extraction of the routed database, and the GDS of the ECO stage's database |
@@ -83,7 +83,9 @@ SG13G2 kit under `$PDK_ROOT`.
 | `make loop-slack` | the row-position loop's slack at each macro on sign-off's database |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
-| `make own-checks own-checks-bad` | the own checks, and each check on its bad input |
+| `make formal` | the proofs in `formal/` (SymbiYosys), each in `build/formal/NAME`; an undecided proof fails |
+| `make formal-bad` | each proof on a copy of the RTL or of a model that is changed to break it |
+| `make own-checks own-checks-bad` | the own checks, and each check on its bad input (the proofs included) |
 
 `build/` holds every result and can be a link to a cache folder.
 
@@ -97,19 +99,35 @@ SG13G2 kit under `$PDK_ROOT`.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `Makefile` and `flow/pnr.mk` |
 | `scripts/` | own checks: floorplan and scan targets, four-state simulation, scan shift, outline measurement |
+| `formal/` | proofs of the clock-gate and read tables and of the mutant check's survivors, their harnesses and proof models |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
 
 ## Open items
 
-- The three mutant survivors are judged harmless by reading the RTL only: a
-  capture register's clock-gate enable held at 1 (the macro's output holds
-  between reads, so the register reloads the same word), lane 3's `valid_h`
-  reset value inverted (it only opens lane 3's clock gate during reset), and
-  `row_next[0] == TOP_ROW` held at 0 in column A (the extra read repeats a
-  row into a register whose word is not used). This is reasoning, not a
-  proof, and no test kills them yet.
+- Mutant survivors. The mutant check runs only the bench, and the bench
+  sees only the ports (the design check fails a bench that reaches inside the
+  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's). Each breaks the
+  specification's gate or read table, and a proof in `formal/` fails on it
+  (`make formal-bad`).
+
+  | Survivor | What changes | Proof that fails on it | Proof of what it cannot change |
+  |---|---|---|---|
+  | 7, capture gate of `u_sram_a_odd` held open | the gate opens in every cycle | `gate_rules` | `capture_gate`: the register already holds the macro's word whenever its gate is closed, so it never differs |
+  | 94, lane 3's `valid_h` set by reset | lane 3's gate opens for three cycles after each reset, and its datapath and valid bits move; by our reading, `bp_sample[63:48]` can then differ while `bp_valid` is low, where the interface gives it no meaning | `gate_rules` | none, since registers differ. By our reading of the RTL no sample that `bp_valid` marks changes; a proof of this did not finish within 15 minutes and is not kept |
+  | 109, channel 0 lost from column A's row-15 test | a third read in cycle B of a group at rows 14 and 15 | `read_rules` | `third_read` with `macro_hold`: the read repeats cycle A's address with no write between, and the capture register already holds that word |
+
+  The proofs run on the whole block from a reset of the specification's
+  minimum length, with the macros reduced to an output register that holds
+  between reads (`macro_hold` shows the kit's 512x64 model does so, and the 256x64 model
+  uses the same core) and the word
+  counter of `rbn_config` cut, so that a view can end after any number of
+  words, which only adds behaviour. `read_rules`
+  and `third_read` cut the plane sequencer's outputs and assume three rules of
+  the specification that are derived, not proved: two cycles per group, the
+  bounds (rows of a group within one row) and the ping-pong timing (no write
+  to a pair while its view is read). Every proof runs with `LANES` = 4.
 - The views' GDS carries the kit's fill, but DRC and LVS ran on the GDS
   without it, and the density rules were not checked. After fill, every
   signal layer and Activ stays under the kit's 35% global minimum
