@@ -70,6 +70,7 @@ Records
    eco-3
    route-6
    route-7
+   release-1.0
 
 .. image:: route-7.png
    :alt: Final layout, run route-7
