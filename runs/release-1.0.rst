@@ -5,10 +5,9 @@ Release 1.0 is commit ``9bb3b2a``, whose ``make signoff`` from a clean
 checkout gave ``SIGNOFF PASS`` in run route-7 (runs/route-7.rst). On the same
 checkout and build, ``signoff run signoff/kaweah_rbn.toml --release --out
 build/signoff-release -j 12`` ran from 09:26 to 09:43 and gave the lines
-below. Its record check compared the run's figures with ``runs/signoff.csv``
+below (the lock line, not applicable here, is left out). Its record check compared the run's figures with ``runs/signoff.csv``
 as route-7 wrote it, and all 17 agreed::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 2 s
