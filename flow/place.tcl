@@ -90,64 +90,7 @@ foreach column {a b} {
     $group addInst $inst
   }
   puts "loop region $column: [dict size $members] cells around ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}])"
-  set loop_west_edge($column) [expr {$centre_x - $loop_half_width * $dbu}]
 }
-
-# Wedge region
-# The wedge takes the ingress words from the west pins and writes the view
-# buffer. Left free, its multipliers spread 300 um from the west strip to the
-# top of the channel, and the channel product was the worst path (route-7).
-# Its registers and every gate into them whose sources are all in the
-# wedge, the ingress or the active configuration go into the west end of the
-# channel, clear of the capture rows and of column A's loop region.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set even_box [[find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_a_even] getBBox]
-set odd_box [[find_macro RM_IHPSG13_1P_512x64_c2_bm_bist u_sram_a_odd] getBBox]
-set wedge_box [list \
-  [expr {[$even_box xMin] - 16 * $dbu}] [expr {[$odd_box yMax] + 4 * $row_height}] \
-  [expr {$loop_west_edge(a) - 10 * $dbu}] [expr {[$even_box yMin] - 4 * $row_height}]]
-set region [odb::dbRegion_create $block wedge]
-odb::dbBox_create $region {*}$wedge_box
-set group [odb::dbGroup_create $region wedge]
-
-set members {}
-set wedge_data_pins {}
-foreach inst [$block getInsts] {
-  if {[string match u_wedge.* [$inst getName]] && ![$inst isFixed]} {
-    dict set members [$inst getName] $inst
-    if {[[$inst getMaster] isSequential] && [$inst findITerm D] ne "NULL"} {
-      lappend wedge_data_pins [sta::find_pin [$inst getName]/D]
-    }
-  }
-}
-foreach cell [get_fanin -to $wedge_data_pins -flat -only_cells] {
-  set inst [$block findInst [get_full_name $cell]]
-  if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [$inst isFixed]} {
-    continue
-  }
-  set own 1
-  foreach start [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -flat -startpoints_only] {
-    if {![regexp {^u_(wedge|config|ingress)\.} [get_full_name $start]]} {
-      set own 0
-      break
-    }
-  }
-  if {$own} {
-    dict set members [$inst getName] $inst
-  }
-}
-set member_area 0.0
-dict for {name inst} $members {
-  $group addInst $inst
-  set master [$inst getMaster]
-  set member_area [expr {$member_area + [$master getWidth] * [$master getHeight]}]
-}
-lassign $wedge_box x0 y0 x1 y1
-puts [format "wedge region: %d cells, %.0f um2 in %.0f x %.0f um at (%.0f, %.0f), %.0f%% full" \
-  [dict size $members] [expr {$member_area / $dbu / $dbu}] [expr {($x1 - $x0) / $dbu}] [expr {($y1 - $y0) / $dbu}] \
-  [expr {$x0 / $dbu}] [expr {$y0 / $dbu}] [expr {100 * $member_area / (($x1 - $x0) * double($y1 - $y0))}]]
 
 # North and south strips
 # Global placement keeps out of the strips beyond the quad rows. Left open,
