@@ -65,8 +65,7 @@ ci:
 
 SIGNOFF_JOBS ?= 12
 
-# The views, whose fill takes half an hour on one thread, are written while
-# sign-off runs.
+# The views are written while sign-off runs.
 signoff: $(FINAL_GDS)
 	@mkdir -p $(PNR_DIR)/logs
 	$(MAKE) views >$(PNR_DIR)/logs/views.out 2>&1 & views=$$!; \
@@ -80,7 +79,7 @@ CHECKS_DIR := build/checks
 SCAN_DB ?= $(FINAL_DB)
 OUTLINE_DB ?= $(FINAL_DB)
 
-.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets loop-slack check-views check-views-bad integration-figures
+.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets loop-slack check-views check-views-bad density-trial integration-figures
 
 # Row-position loop at each macro, on sign-off's database and slow SPEF
 SIGNOFF_OUT := build/signoff/$(TOP)
@@ -137,23 +136,39 @@ own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb formal-bad
 
 # Hand-off views, checked as make views leaves them
 check-views:
-	$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEW_DIR)/kaweah_rbn.gds
+	$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEW_DIR)/kaweah_rbn.gds -rd final=$(FINAL_GDS)
 	python3 scripts/check_views.py $(VIEW_DIR)
 
 check-views-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(KLAYOUT) -zz -r tests/cases/gds_topmetal2.py -rd source=$(VIEW_DIR)/kaweah_rbn.gds \
 	  -rd target=$(CHECKS_DIR)/bad/topmetal2.gds >$(CHECKS_DIR)/bad/topmetal2_copy.log 2>&1
-	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/topmetal2.gds,gds_topmetal2,FAIL  no TopMetal2: 1 shapes)
+	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/topmetal2.gds -rd final=$(FINAL_GDS),gds_topmetal2,FAIL  no TopMetal2: 1 shapes)
+	$(KLAYOUT) -zz -r tests/cases/gds_extra_shape.py -rd source=$(VIEW_DIR)/kaweah_rbn.gds \
+	  -rd target=$(CHECKS_DIR)/bad/extra_shape.gds >$(CHECKS_DIR)/bad/extra_shape_copy.log 2>&1
+	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/extra_shape.gds -rd final=$(FINAL_GDS),gds_extra_shape,FAIL  signed-off GDS: sha256)
 	sed -f tests/cases/lef_no_antenna.sed $(VIEW_DIR)/kaweah_rbn.lef >$(CHECKS_DIR)/bad/no_antenna.lef
 	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --lef $(CHECKS_DIR)/bad/no_antenna.lef,lef_no_antenna,FAIL  lef gate area: vf_data\[0\])
 	sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $(VIEW_DIR)/kaweah_rbn_slow.spef >$(CHECKS_DIR)/bad/unscaled.spef
 	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --spef-slow $(CHECKS_DIR)/bad/unscaled.spef,spef_unscaled,FAIL  spef slow capacitance unit)
 	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --lib-fast $(VIEW_DIR)/kaweah_rbn_slow.lib,lib_fast_from_slow,FAIL  lib corners differ)
 
+# Density after a trial fill of the final GDS by the kit's fill procedures,
+# about half an hour on one thread. The filled GDS serves only the chip's
+# density planning and is never handed off.
+TRIAL_DIR := $(VIEW_DIR)/trial
+TRIAL_GDS := $(TRIAL_DIR)/$(TOP)_trial_fill.gds
+
+density-trial:
+	@test -f $(FINAL_GDS) || { echo "density-trial: no $(FINAL_GDS), make gds first"; exit 1; }
+	@mkdir -p $(TRIAL_DIR) $(PNR_DIR)/logs
+	$(KLAYOUT) -zz -r scripts/gds_fill.py -rd target=$(TRIAL_GDS) $(FINAL_GDS) \
+	  >$(PNR_DIR)/logs/trial_fill.log 2>&1 || { tail -30 $(PNR_DIR)/logs/trial_fill.log; exit 1; }
+	$(KLAYOUT) -zz -r scripts/gds_density.py -rd gds=$(TRIAL_GDS) -rd out=$(VIEW_DIR)/density.txt
+
 # Figures of doc/integration.rst, from the views and the final database, in $(VIEW_DIR)
-integration-figures:
-	@for file in kaweah_rbn.gds kaweah_rbn_slow.spef kaweah_rbn_fast.spef kaweah_rbn_slow.lib kaweah_rbn_fast.lib; do \
+integration-figures: density-trial
+	@for file in kaweah_rbn_slow.spef kaweah_rbn_fast.spef kaweah_rbn_slow.lib kaweah_rbn_fast.lib; do \
 	  test -f $(VIEW_DIR)/$$file || { echo "integration-figures: no $(VIEW_DIR)/$$file, make views first"; exit 1; }; \
 	done
 	$(OPENROAD) -exit -no_init -no_splash scripts/pin_table.tcl >$(PNR_DIR)/logs/figures_pins.log 2>&1 \
@@ -163,4 +178,3 @@ integration-figures:
 	    >$(PNR_DIR)/logs/figures_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/logs/figures_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/integration_tables.py $(VIEW_DIR) $(PNR_DIR)/scan_chains.txt
-	$(KLAYOUT) -zz -r scripts/gds_density.py -rd gds=$(VIEW_DIR)/kaweah_rbn.gds -rd out=$(VIEW_DIR)/density.txt

@@ -15,9 +15,10 @@ Unless the text names another source, every figure below comes from
 ``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
 ``chains.txt`` and ``density.txt``). The figures are from run route-7
 (commit ``9bb3b2a``), whose final database is the ECO stage's
-(``build/pnr/7_eco.odb``) and whose hand-off GDS is ``build/pnr/8_final.gds``
-with the kit's fill added by ``make views``. When the final database changes,
-the tables are made again and copied here as they stand.
+(``build/pnr/7_eco.odb``). The hand-off GDS is ``build/pnr/8_final.gds``,
+streamed from that database, without fill (see GDS and fill). When the
+final database changes, the tables are made again and copied here as they
+stand.
 
 Outline and orientation
 =======================
@@ -104,9 +105,9 @@ strap. The chip's own drop down to the straps adds to the block's, so the
 chip's budget for the supply must hold both.
 
 The LEF obstructs TopMetal1 everywhere but along the straps, with 3 um of
-clearance on each side, which is where the block's TopMetal1 fill stops. The
-chip's TopMetal2 spacing rules, including the kit's wide-line rule TM2.bR,
-are the chip's to keep over the block.
+clearance on each side, which is also the kit's least space from TopMetal1
+fill to TopMetal1. The chip's TopMetal2 spacing rules, including the kit's
+wide-line rule TM2.bR, are the chip's to keep over the block.
 
 Clock
 =====
@@ -310,39 +311,66 @@ scaled by 1.12 at slow and 0.88 at fast. The scale stands in the
 ``*C_UNIT`` line, and the models and the figures above were made from the
 same SPEF.
 
-Metal density
-=============
+GDS and fill
+============
 
-The table gives the density of each layer in the hand-off GDS over the die,
-measured by ``scripts/gds_density.py``. The last two columns are the lowest
-and highest density in 800 um windows, stepped by 400 um and cut at the die
-edge.
+The hand-off GDS ``kaweah_rbn.gds`` is a byte-for-byte copy of
+``build/pnr/8_final.gds``, the GDS that passed the kit's DRC (without the
+density rules) and LVS at sign-off in run route-7. It holds no fill on any
+layer. ``make check-views`` compares the SHA-256 sums of the two files and
+fails when they differ, so a stale or edited copy cannot be handed off in
+place of the file that sign-off reads (``files.gds`` in
+``signoff/kaweah_rbn.toml``).
 
-=========  =====  =====  =====  =============  ==============
-Layer      Drawn  Fill   Total  Lowest window  Highest window
-=========  =====  =====  =====  =============  ==============
-Activ      30.7%  3.3%   34.0%  32.4%          35.6%
-GatPoly    20.8%  2.0%   22.8%  21.4%          24.2%
-Metal1     26.2%  3.8%   30.0%  28.4%          34.1%
-Metal2     17.0%  10.6%  27.5%  22.4%          35.7%
-Metal3     19.9%  8.9%   28.8%  25.2%          35.7%
-Metal4     19.2%  10.7%  29.9%  25.2%          39.2%
-Metal5     10.9%  17.4%  28.3%  25.5%          31.9%
-TopMetal1  5.5%   26.8%  32.3%  31.8%          33.1%
-TopMetal2  0.0%   0.0%   0.0%   0.0%           0.0%
-=========  =====  =====  =====  =============  ==============
+Fill is the chip's. The kit's density rules are judged on the die, as a
+global minimum and maximum over the whole chip and as limits in every 800 um
+window. The chip's fill step runs on the whole die and fills the block's
+area as well: the LEF obstructions on Metal1 to Metal5 keep the chip's
+router out of the block, but a fill step works on the GDS and does not read
+them. Fill drawn by the block would only duplicate the chip's fill over the
+same area, and the block's GDS would no longer be the one that DRC and LVS
+passed. The block also cannot meet the rules on its own area. After a trial
+fill with the kit's fill procedures, Activ and every signal layer stay under
+the global minimum of 35%, and Metal2 reaches only 22.4% in its lowest
+window against 25%.
 
-The block owns the fill of every layer from Activ to TopMetal1, and the chip
-owns the TopMetal2 fill over it. The fill is drawn by the kit's own fill
-procedures inside the die less a 3 um margin. No fill is placed on Activ,
-GatPoly or Metal1 to Metal4 over the SRAM macros, which carry their own.
+For planning the chip's fill, ``make density-trial`` (a step of
+``make integration-figures``) fills ``8_final.gds`` with the kit's fill
+procedures into ``build/pnr/views/trial/kaweah_rbn_trial_fill.gds`` and
+measures it with ``scripts/gds_density.py`` into ``density.txt``. The trial
+fills the die less a 3 um margin, puts no Activ, GatPoly or Metal1 to Metal4
+fill over the SRAM macros (which carry their own density), and draws nothing
+on TopMetal2. On route-7's GDS it took 29 minutes on one thread, 27 of them
+in the kit's fill procedures. Its GDS is not a view and has not been through
+DRC.
 
-With the kit's fill the block stays below the kit's global minimum density of
-35% on Activ and on Metal1 to Metal5, and Metal2 falls to 22.4% in its lowest
-800 um window against the minimum of 25% (SG13G2 layout rules, sections 5.6
-and 5.16 to 5.18). The chip's density check must count the block as it is, and
-the chip's own area has to make up the global figures. The maxima (55% for
-Activ, 60% for the metals, 70% for TopMetal1) are met.
+The table gives each layer's density over the block's die, as drawn and
+after the trial fill, and the lowest and highest density after the trial
+fill in 800 um windows stepped by 400 um and cut at the die edge. The
+figures are from run route-7, whose ``make views`` still filled the GDS it
+handed off. The trial fill of the same final GDS gives exactly the same
+table. A later run will renew them. The limits are those of the SG13G2
+Layout Rules (sections 5.6, 5.9, 5.16 to 5.18 and 5.22), which give no
+window limit for GatPoly or TopMetal1.
+
+=========  =====  ===========  ===========  =============  ==============  ===========
+Layer      Drawn  Filled       Global rule  Lowest window  Highest window  Window rule
+=========  =====  ===========  ===========  =============  ==============  ===========
+Activ      30.7%  34.0%        35 to 55%    32.4%          35.6%           25 to 65%
+GatPoly    20.8%  22.8%        15% min.     21.4%          24.2%           none
+Metal1     26.2%  30.0%        35 to 60%    28.4%          34.1%           25 to 75%
+Metal2     17.0%  27.5%        35 to 60%    22.4%          35.7%           25 to 75%
+Metal3     19.9%  28.8%        35 to 60%    25.2%          35.7%           25 to 75%
+Metal4     19.2%  29.9%        35 to 60%    25.2%          39.2%           25 to 75%
+Metal5     10.9%  28.3%        35 to 60%    25.5%          31.9%           25 to 75%
+TopMetal1  5.5%   32.3%        25 to 70%    31.8%          33.1%           none
+=========  =====  ===========  ===========  =============  ==============  ===========
+
+Every maximum is met. The global minimum is missed on Activ and Metal1 to
+Metal5, and the window minimum on Metal2, so the chip's density check must
+count the block as it is and the chip's own area must make up the global
+figures. The block draws nothing on TopMetal2, whose density is the chip's
+alone.
 
 Obligations of the view-fetch unit
 ==================================
@@ -386,9 +414,10 @@ Hand-off views
 ``make views`` writes every view to ``build/pnr/views`` from the final
 database (``FINAL_DB``) and its GDS (``FINAL_GDS``), and then runs
 ``make check-views`` on them. ``make check-views-bad`` runs the same checks
-on copies with one fault each (a TopMetal2 strap in the GDS, the antenna
-values taken out of one LEF pin, an unscaled SPEF, and the slow model given
-as the fast one) and passes only when each check fails on its fault.
+on copies with one fault each (a TopMetal2 strap in the GDS, one Metal1
+shape added to the GDS, the antenna values taken out of one LEF pin, an
+unscaled SPEF, and the slow model given as the fast one) and passes only
+when each check fails on its fault.
 
 .. list-table::
    :header-rows: 1
@@ -399,9 +428,9 @@ as the fast one) and passes only when each check fails on its fault.
      - Checked by ``make check-views``
    * - GDS
      - ``kaweah_rbn.gds``
-     - One top cell ``kaweah_rbn``, every shape inside the die, no shape of
-       any datatype on TopVia2 or TopMetal2, fill present on Activ, GatPoly,
-       Metal1 to Metal5 and TopMetal1 (``scripts/check_gds.py``)
+     - The same SHA-256 sum as ``FINAL_GDS``, one top cell ``kaweah_rbn``,
+       every shape inside the die, and no shape of any datatype on TopVia2
+       or TopMetal2 (``scripts/check_gds.py``)
    * - LEF
      - ``kaweah_rbn.lef``
      - A ``CLASS BLOCK`` macro of the die's size, a pin for every signal port
@@ -441,24 +470,31 @@ timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
 ``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
 handed off.
 
-In run route-7, ``make views`` ran alongside sign-off, as ``make signoff``
-starts it, and took 27 minutes by the timestamps of its log, 26 of them in
-the kit's fill procedures. Every check of ``make check-views`` passed.
-``make signoff`` runs ``make check-views-bad`` only once sign-off has ended,
-and in route-7 it had not yet run when these figures were taken. In run
-route-4 it saw each check fail on its fault, with these lines among others::
+In run route-7, ``make views`` still filled the GDS and took 27 minutes
+alongside sign-off, 26 of them in the kit's fill procedures. With the GDS
+copied instead, ``make views`` on route-7's final database took 2 minutes.
+The LEF, netlists, SDC and Liberty it wrote were identical to route-7's, and
+the SPEF differed only in its date line. Every check of ``make check-views``
+passed, the GDS check with this line::
 
+   pass  signed-off GDS: sha256 0b5c6df1e242a96353e954f022a8e48e518594c61e1234e2677cb22cf7a79e0c, the same as build/pnr/8_final.gds
+
+``make check-views-bad`` on the same views saw each check fail on its fault,
+with these lines among others (the sums are shortened here)::
+
+   FAIL  signed-off GDS: sha256 034349e0... of build/checks/bad/extra_shape.gds differs from 0b5c6df1... of build/pnr/8_final.gds
    FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
    FAIL  lef gate area: vf_data[0]
    FAIL  spef slow capacitance unit: *C_UNIT 1 PF, 1.12 PF wanted
    FAIL  lib corners differ: bp_first, bp_valid, bp_sample[63] and 86 more
 
+The GDS check fails in the same way on route-7's filled view GDS and on the
+trial-filled GDS, and passes every other item on both.
+
 What was not checked:
 
-* The kit's DRC and LVS were not run on the filled GDS. Sign-off judges the
-  GDS named in its configuration, which is ``build/pnr/8_final.gds`` without
-  the block's fill.
-* ``make check-views-bad`` was not run on the views of route-7.
+* The density rules. Sign-off's DRC leaves them out, and they can only be
+  met on the chip. The trial-filled GDS was not run through DRC or LVS.
 * The antenna values were not compared with a second tool, and the chip's
   router has not read them.
 * The SPEF was made with sign-off's extraction settings but was not compared

@@ -118,10 +118,11 @@ define view_session
 	@grep '^views:' $(PNR_DIR)/logs/views_$(1).log
 endef
 
+# The GDS is handed off as sign-off judged it, without fill. The chip fills
+# the block's area with its own, since the density rules are judged on the die.
 views: $(FINAL_DB) $(FINAL_GDS)
 	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
-	$(KLAYOUT) -zz -r scripts/gds_fill.py -rd target=$(VIEW_DIR)/kaweah_rbn.gds $(FINAL_GDS) \
-	  >$(PNR_DIR)/logs/views_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/views_gds.log; exit 1; }
+	cp $(FINAL_GDS) $(VIEW_DIR)/kaweah_rbn.gds
 	$(call view_session,abstract)
 	python3 scripts/lef_abstract.py $(VIEW_DIR)/kaweah_rbn.abstract.lef $(VIEW_DIR)/kaweah_rbn.ports.txt \
 	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) -o $(VIEW_DIR)/kaweah_rbn.lef

@@ -1,7 +1,9 @@
-# Hand-off GDS: one top cell, nothing outside the die or on the chip's TopMetal2, fill on the block's layers
+# Hand-off GDS: the signed-off GDS byte for byte, one top cell, nothing outside the die or on the chip's TopMetal2
 #
-# klayout -zz -r scripts/check_gds.py -rd gds=VIEW.gds
+# klayout -zz -r scripts/check_gds.py -rd gds=VIEW.gds -rd final=FINAL.gds
 
+import hashlib
+import os
 import sys
 
 import pya
@@ -10,9 +12,6 @@ top_name = "kaweah_rbn"
 
 # TopMetal2 and the TopVia2 cuts under it belong to the chip, in every datatype.
 chip_layers = {133: "TopVia2", 134: "TopMetal2"}
-fill_layers = {1: "Activ", 5: "GatPoly", 8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5",
-               126: "TopMetal1"}
-fill_datatype = 22
 
 failed = 0
 
@@ -22,6 +21,24 @@ def verdict(name, ok, detail):
     failed += 0 if ok else 1
     print(f"{'pass' if ok else 'FAIL'}  {name}: {detail}")
 
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as channel:
+        for block in iter(lambda: channel.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Same file as sign-off's
+signed_off = globals().get("final")
+if not signed_off or not os.path.isfile(signed_off) or not os.path.isfile(gds):
+    verdict("signed-off GDS", False, f"cannot compare {gds} with {signed_off or 'no final GDS given'}")
+else:
+    view_sum, signed_sum = sha256(gds), sha256(signed_off)
+    verdict("signed-off GDS", view_sum == signed_sum,
+            f"sha256 {view_sum}, the same as {signed_off}" if view_sum == signed_sum
+            else f"sha256 {view_sum} of {gds} differs from {signed_sum} of {signed_off}")
 
 layout = pya.Layout()
 try:
@@ -55,11 +72,6 @@ for number, name in chip_layers.items():
             found += 1
             shapes.next()
     verdict(f"no {name}", found == 0, f"{found} shapes on layer {number}" + (f", first {first}" if first else ""))
-
-for number, name in fill_layers.items():
-    index = layout.find_layer(number, fill_datatype)
-    present = index is not None and not top.begin_shapes_rec(index).at_end()
-    verdict(f"{name} fill", present, f"{'shapes' if present else 'nothing'} on {number}/{fill_datatype}")
 
 print(f"check_gds: {gds}, {failed} failed")
 sys.exit(1 if failed else 0)

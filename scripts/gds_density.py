@@ -1,6 +1,6 @@
-# Density of each layer in the hand-off GDS, drawn and fill, over the die and in 800 um windows
+# Density of each layer in a GDS, drawn and fill, over the die and in 800 um windows
 #
-# klayout -zz -r scripts/gds_density.py -rd gds=VIEW.gds -rd out=density.txt
+# klayout -zz -r scripts/gds_density.py -rd gds=TRIAL.gds -rd out=density.txt
 
 import math
 import os

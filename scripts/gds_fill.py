@@ -1,6 +1,6 @@
-# Fill of the layers that the block owns, Activ to TopMetal1, with the kit's fill procedures
+# Trial fill of Activ to TopMetal1 by the kit's fill procedures, for density planning
 #
-# klayout -zz -r scripts/gds_fill.py -rd target=VIEW.gds FINAL.gds
+# klayout -zz -r scripts/gds_fill.py -rd target=TRIAL.gds FINAL.gds
 
 import os
 import sys
