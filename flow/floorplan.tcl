@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macro quad, rings and ports
+# Floorplan: fixed outline, macro quad, rings and ports
 
 source [file dirname [info script]]/pnr_setup.tcl
 

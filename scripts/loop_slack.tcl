@@ -1,5 +1,5 @@
 # Row-position loop slack at each view-buffer macro's address pins, on a
-# routed database with a slow-corner SPEF, without sign-off's 5% derate
+# routed database with a slow-corner SPEF and the functional SDC's 5% derate
 #
 # LOOP_DB and LOOP_SPEF name the database and the SPEF; the libraries and
 # the functional SDC come from the make environment.
