@@ -106,6 +106,49 @@ proc capture_flops {macro} {
   return [lsort -unique $flops]
 }
 
+# Registers on branch nets
+# The tree builder hangs a few registers on a branch net among the buffers of
+# the next level, and these are clocked up to 0.35 ns before their leaf
+# neighbours (route-7: u_wedge.chan_product_1[17], the worst endpoint, and
+# read_done, read_third and in_word). Each such group gets a leaf buffer of
+# its own, which brings it to the leaf level.
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set repeaters 0
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[is_clock_repeater $inst]} {
+      incr repeaters
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match sg13g2_*lgcp* [$master getName]]} {
+      lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {$repeaters < 2 || [llength $pins] == 0} {
+    continue
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$sum_x / [llength $pins] / $dbu}]
+  set y [expr {$sum_y / [llength $pins] / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_branch_$leaf_buffers -net_name clknet_branch_$leaf_buffers
+  puts "cts: leaf buffer on [$net getName] for [llength $pins] registers, [get_full_name [lindex $pins 0]]"
+  incr leaf_buffers
+}
+puts "cts: $leaf_buffers leaf buffers for registers on branch nets"
+
 foreach {macro root_net} $sram_clock_nets {
   set flops [capture_flops $macro]
   if {[llength $flops] == 0} {
