@@ -149,6 +149,38 @@ foreach net [$block getNets] {
 }
 puts "cts: $leaf_buffers leaf buffers for registers on branch nets"
 
+# Wedge product skew
+# The wedge's channel products take a 12 by 17 bit multiply in one cycle, and
+# the round and view difference after them had 0.4 ns to spare on route-7
+# (kit Liberty, slow corner). So the product registers are clocked one buffer
+# after their leaf, which moves about 0.13 ns from the next stage to the
+# multiply.
+set product_pins [dict create]
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {[string match u_wedge.chan_product_* [$inst getName]] && $iterm ne "NULL"} {
+    dict lappend product_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set skew_buffers 0
+dict for {name iterms} $product_pins {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lappend pins [sta::find_pin [[$iterm getInst] getName]/CLK]
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+    -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
+    -buffer_name clkbuf_skew_$skew_buffers -net_name clknet_skew_$skew_buffers
+  incr skew_buffers
+}
+puts "cts: $skew_buffers skew buffers for [llength [concat {*}[dict values $product_pins]]] wedge product registers"
+
 foreach {macro root_net} $sram_clock_nets {
   set flops [capture_flops $macro]
   if {[llength $flops] == 0} {
