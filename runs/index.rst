@@ -3,10 +3,12 @@ Runs
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
-route-2, route-4 to route-7, eco-1 and eco-4 are signoff's (extracted parasitics,
-worst hold over the corners). The cts rows are the flow's own estimates,
-route-3 gives the flow's repair on the global route, and eco-2 and eco-3
-the flow's own extraction. From place-10 on, the flow's rows use wire
+route-2, route-4 to route-7, route-7k, route-9, eco-1 and eco-4 are signoff's
+(extracted parasitics, worst hold over the corners). The cts rows are the
+flow's own estimates, route-3 gives the flow's repair on the global route,
+and eco-2, eco-3, route-8, eco-5 and eco-6 the flow's own extraction.
+Sign-off read the flow platform's copy of the cell Liberty up to route-7 and
+the kit's own from route-7k on, as the flow always did. From place-10 on, the flow's rows use wire
 figures fitted to the extraction (runs/rc-correlation.rst) and read long
 paths worse than earlier rows did. WNS and TNS are in ns, cell area in um2 without macros and
 fill. Overflow is the global-route estimate. The records below explain the
@@ -48,6 +50,17 @@ route-6    sign-off    +0.140   0.0      +0.027    0         n/a   n/a          
 eco-3      ECO         -0.98    -3.9     0.00      n/a       0     560,276       on route-4, flow's extraction, incremental route
 eco-4      sign-off    +0.156   0.0      +0.047    n/a       n/a   557,522       ECO on route-6, partial run
 route-7    sign-off    +0.155   0.0      +0.047    0         0     557,527       make signoff from a clean checkout, SIGNOFF PASS
+route-7k   sign-off    -0.064   -0.06    +0.031    n/a       n/a   557,527       route-7 with the kit's Liberty, timing only
+place-15   placement   -1.00    -15.2    -0.53     0         n/a   514,134       wedge region, reverted
+place-16   placement   -0.78    -7.6     -0.49     0         n/a   517,677       narrow wedge region, not kept
+cts-15     clock tree  -1.17    -101.6   +0.05     n/a       n/a   552,187       tree and repair on place-15
+cts-16     clock tree  -0.71    -8.0     +0.04     n/a       n/a   554,771       tree and repair on place-16
+cts-17     clock tree  -0.63    -5.8     +0.05     n/a       n/a   550,899       leaf buffers, on place-13
+cts-18     clock tree  -0.50    -5.7     +0.05     n/a       n/a   551,117       leaf buffers and product skew, on place-13
+route-8    ECO         -0.06    -0.06    +0.03     0         n/a   557,161       route and ECO of cts-17, flow's extraction
+route-9    sign-off    +0.049   0.0      +0.032    0         0     557,378       make signoff from a clean checkout, kit's Liberty, SIGNOFF PASS
+eco-5      ECO         +0.08    0.0      +0.03     n/a       n/a   n/a           on route-9's route, 0.2 ns margin, flow's extraction
+eco-6      ECO         +0.09    0.0      +0.03     n/a       n/a   557,427       as eco-5, sizing only
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -70,7 +83,9 @@ Records
    eco-3
    route-6
    route-7
+   route-8
+   route-9
    release-1.0
 
-.. image:: route-7.png
-   :alt: Final layout, run route-7
+.. image:: route-9.png
+   :alt: Final layout, run route-9

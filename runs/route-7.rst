@@ -19,7 +19,7 @@ ECO stage
 
 The ECO stage read its own extraction of the routed database in a separate
 session and found two setup endpoints at -0.075 ns and ten hold endpoints
-(kit Liberty, no derate)::
+(kit Liberty, with the SDC's 5% derate; this record first said no derate)::
 
    0* | ... | -0.075 | -5.8 | -0.1 | 2 | u_wedge.chan_product_1[17]$_SDFF_PP0_/D
    final | ... pin swaps 10 | 0.081 | ...
@@ -69,7 +69,9 @@ final netlist (385 or 386 flops each, no mismatch) and the outline
 measurement (start utilization 53.84%, core and die 1.6002:1) passed, and
 each failed on its bad input, as did the view checks. The loop's slack at
 the four macros, read with the kit's Liberty on sign-off's database and
-slow SPEF without the derate, by ``make loop-slack``::
+slow SPEF by ``make loop-slack``, with the functional SDC's 5% derate in
+force (this record first said without it; without it the four slacks read
++1.07 to +1.28 ns)::
 
    PASS  loop slack u_sram_a_even: 0.603 ns at u_view_buffer.u_sram_a_even.u_macro/A_ADDR[6], 0 delay cells
    PASS  loop slack u_sram_a_odd: 0.689 ns at u_view_buffer.u_sram_a_odd.u_macro/A_ADDR[7], 0 delay cells

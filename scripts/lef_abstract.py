@@ -8,8 +8,8 @@ import argparse
 import re
 import sys
 
-# Clearance of the TopMetal1 obstruction from the supply pins. The block's
-# TopMetal1 fill keeps this far from them, and a chip wire can't fit in it.
+# Clearance of the TopMetal1 obstruction from the supply pins, narrower than
+# a chip wire with its spacing on both sides.
 TOPMETAL1_CLEARANCE = 3.0
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
