@@ -86,6 +86,7 @@ Records
    route-8
    route-9
    release-1.0
+   release-1.1
 
 .. image:: route-9.png
    :alt: Final layout, run route-9

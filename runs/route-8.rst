@@ -14,7 +14,7 @@ Which files each corner reads
 -----------------------------
 
 Sign-off writes the Liberty list of each timing session into its script.
-From run route-7-kit below (``timing/MODE/CORNER/sta.tcl``, the same in
+From run route-7k below (``timing/MODE/CORNER/sta.tcl``, the same in
 both modes)::
 
    slow_1p08V_125C: .../sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -36,7 +36,7 @@ in sign-off alike.
 Route-7 against the kit's library
 ---------------------------------
 
-Run route-7-kit is ``signoff run --only timing`` with the new configuration
+Run route-7k is ``signoff run --only timing`` with the new configuration
 on route-7's own database, in a separate output folder::
 
    FAIL  slack  29 of 30 items passed
