@@ -13,8 +13,8 @@ timing budgets in the specification.
 Unless the text names another source, every figure below comes from
 ``make views integration-figures``, which writes its tables to
 ``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
-``chains.txt`` and ``density.txt``). The figures are from run route-7
-(commit ``9bb3b2a``), whose final database is the ECO stage's
+``chains.txt`` and ``density.txt``). The figures are from run route-9
+(commit ``9767fe9``, release 1.1), whose final database is the ECO stage's
 (``build/pnr/7_eco.odb``). The hand-off GDS is ``build/pnr/8_final.gds``,
 streamed from that database, without fill (see GDS and fill). When the
 final database changes, the tables are made again and copied here as they
@@ -98,8 +98,8 @@ The block draws nothing on TopVia2 or TopMetal2, so TopMetal2 belongs wholly
 to the chip. The chip's TopMetal2 straps run west to east across the block and
 must cross every one of the 50 straps, with TopVia2 cuts wherever a TopMetal2
 strap of a rail crosses a TopMetal1 strap of the same rail. The static IR drop
-that sign-off measured in run route-7 (1.06 mV on ``VDD`` and 1.07 mV on
-``VSS`` at 29.7 mW, typical corner) was computed with the supply applied at
+that sign-off measured in run route-9 (1.10 mV on ``VDD`` and 1.07 mV on
+``VSS`` at 30.3 mW, typical corner) was computed with the supply applied at
 all 25 TopMetal1 pins of each rail. It holds only when the chip feeds every
 strap. The chip's own drop down to the straps adds to the block's, so the
 chip's budget for the supply must hold both.
@@ -131,20 +131,20 @@ reaches every scan flop) or launch an east or north output.
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
 ========================  ======  =====  ========  ======  =====  =====
-All registers and macros  slow    3089   1.506     2.198   1.882  0.470
-West input registers      slow    72     1.526     2.166   2.003  0.419
-East output registers     slow    69     1.746     2.049   1.921  0.073
-North output registers    slow    15     1.868     2.172   1.998  0.072
-Model's clock tree arcs   slow           1.586     2.176
-All registers and macros  fast    3089   0.658     0.961   0.824  0.198
-West input registers      fast    72     0.668     0.941   0.868  0.168
-East output registers     fast    69     0.758     0.906   0.842  0.040
-North output registers    fast    15     0.802     0.942   0.863  0.033
-Model's clock tree arcs   fast           0.693     0.954
+All registers and macros  slow    3089   1.658     2.199   1.903  0.309
+West input registers      slow    72     1.685     2.171   2.013  0.255
+East output registers     slow    69     1.761     2.044   1.922  0.052
+North output registers    slow    15     1.865     2.184   1.992  0.087
+Model's clock tree arcs   slow           1.745     2.178
+All registers and macros  fast    3089   0.718     0.965   0.835  0.138
+West input registers      fast    72     0.734     0.943   0.872  0.099
+East output registers     fast    69     0.767     0.907   0.844  0.030
+North output registers    fast    15     0.800     0.950   0.862  0.043
+Model's clock tree arcs   fast           0.756     0.957
 ========================  ======  =====  ========  ======  =====  =====
 
-All times are in ns. The ``clk`` pin presents 175 fF at the slow corner and
-150 fF at the fast corner (the models' pin capacitance), most of it the wire
+All times are in ns. The ``clk`` pin presents 183 fF at the slow corner and
+157 fF at the fast corner (the models' pin capacitance), most of it the wire
 from the west edge to the tree's first buffers in the core.
 
 Reset
@@ -210,18 +210,18 @@ port of the interface, in ns at the ``clk`` pin.
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
-``vf_data[63:0]``  slow    -0.252       -0.252       -0.088         0.975       0.975       1.121
-``vf_data[63:0]``  fast    -0.196       -0.196       -0.128         0.445       0.445       0.508
-``vf_valid``       slow    0.084        0.084        0.240          1.017       1.017       1.134
-``vf_valid``       fast    -0.122       -0.122       -0.059         0.503       0.503       0.553
-``vf_tag``         slow    0.402        0.403        0.575          0.526       0.526       0.668
-``vf_tag``         fast    0.021        0.021        0.090          0.286       0.286       0.347
-``rst_n``          slow    0.698        0.698        0.884          0.915       0.915       1.057
-``rst_n``          fast    0.140        0.140        0.216          0.426       0.426       0.487
-``scan_en``        slow    2.393        2.393        2.606          1.187       1.187       1.347
-``scan_en``        fast    0.926        0.925        1.015          0.518       0.518       0.588
-``scan_in[7:0]``   slow    -0.725       -0.725       -0.592         1.286       1.286       1.376
-``scan_in[7:0]``   fast    -0.350       -0.350       -0.292         0.584       0.584       0.624
+``vf_data[63:0]``  slow    -0.350       -0.350       -0.191         0.979       0.979       1.125
+``vf_data[63:0]``  fast    -0.231       -0.231       -0.165         0.446       0.446       0.509
+``vf_valid``       slow    -0.139       -0.139       0.021          1.160       1.160       1.285
+``vf_valid``       fast    -0.207       -0.207       -0.142         0.563       0.563       0.615
+``vf_tag``         slow    0.172        0.172        0.347          0.673       0.672       0.821
+``vf_tag``         fast    -0.043       -0.043       0.036          0.346       0.346       0.409
+``rst_n``          slow    0.485        0.485        0.676          0.912       0.912       1.055
+``rst_n``          fast    0.059        0.059        0.136          0.425       0.425       0.486
+``scan_en``        slow    2.350        2.350        2.559          1.139       1.139       1.296
+``scan_en``        fast    0.907        0.907        0.993          0.499       0.499       0.569
+``scan_in[7:0]``   slow    -0.675       -0.675       -0.548         1.074       1.074       1.215
+``scan_in[7:0]``   fast    -0.324       -0.325       -0.270         0.485       0.485       0.545
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 
 The outputs are compared at the SDC's load. The model holds one delay for
@@ -231,21 +231,21 @@ the rising and falling edge and the ports of the interface.
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
-``bp_sample[63:0]``     slow    40    2.726      2.483      2.679      2.406      2.813        2.286
-``bp_sample[63:0]``     fast    40    1.168      1.077      1.148      1.035      1.206        0.984
-``bp_valid``            slow    40    2.633      2.585      2.593      2.513      2.722        2.388
-``bp_valid``            fast    40    1.124      1.104      1.105      1.065      1.161        1.012
-``bp_first``            slow    40    2.581      2.538      2.543      2.466      2.670        2.343
-``bp_first``            fast    40    1.108      1.091      1.091      1.051      1.146        0.999
-``scan_out[7:0]``       slow    10    3.580      2.440      3.577      2.396      3.756        2.276
-``scan_out[7:0]``       fast    10    1.428      1.059      1.426      1.027      1.497        0.975
-``st_error[5:0]``       slow    10    3.807      3.123      3.794      3.070      3.983        2.916
-``st_error[5:0]``       fast    10    1.510      1.289      1.504      1.259      1.579        1.196
-``st_ring_count[8:0]``  slow    10    3.904      3.068      3.890      3.008      4.085        2.858
-``st_ring_count[8:0]``  fast    10    1.558      1.283      1.553      1.256      1.630        1.193
+``bp_sample[63:0]``     slow    40    2.728      2.484      2.681      2.407      2.815        2.287
+``bp_sample[63:0]``     fast    40    1.172      1.080      1.152      1.037      1.209        0.985
+``bp_valid``            slow    40    2.636      2.585      2.596      2.514      2.726        2.388
+``bp_valid``            fast    40    1.125      1.105      1.107      1.066      1.163        1.013
+``bp_first``            slow    40    2.573      2.531      2.535      2.459      2.662        2.336
+``bp_first``            fast    40    1.106      1.089      1.088      1.049      1.143        0.996
+``scan_out[7:0]``       slow    10    3.645      2.446      3.642      2.401      3.824        2.281
+``scan_out[7:0]``       fast    10    1.452      1.064      1.449      1.034      1.522        0.982
+``st_error[5:0]``       slow    10    3.776      3.057      3.761      3.002      3.949        2.852
+``st_error[5:0]``       fast    10    1.503      1.309      1.497      1.275      1.572        1.211
+``st_ring_count[8:0]``  slow    10    4.071      3.047      4.056      2.983      4.259        2.834
+``st_ring_count[8:0]``  fast    10    1.614      1.299      1.608      1.261      1.689        1.198
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 
-In run route-7 the input arcs equal the block's own timing without the
+In run route-9 the input arcs equal the block's own timing without the
 derate to within 1 ps, and the output arcs lie up to 0.05 ns above the
 block's latest path, so they are safe for setup. Two things are missing from
 the models, and the chip must cover them:
@@ -260,8 +260,8 @@ the models, and the chip must cover them:
 ==========  ===========  ==========  =============  ===============
 Corner      Input setup  Input hold  Output latest  Output earliest
 ==========  ===========  ==========  =============  ===============
-slow        0.213        0.160       0.181          0.211
-fast        0.090        0.071       0.072          0.094
+slow        0.209        0.157       0.188          0.213
+fast        0.087        0.070       0.075          0.102
 ==========  ===========  ==========  =============  ===============
 
 The chip either adds these margins (in ns, worst interface) to its checks
@@ -316,7 +316,7 @@ GDS and fill
 
 The hand-off GDS ``kaweah_rbn.gds`` is a byte-for-byte copy of
 ``build/pnr/8_final.gds``, the GDS that passed the kit's DRC (without the
-density rules) and LVS at sign-off in run route-7. It holds no fill on any
+density rules) and LVS at sign-off in run route-9. It holds no fill on any
 layer. ``make check-views`` compares the SHA-256 sums of the two files and
 fails when they differ, so a stale or edited copy cannot be handed off in
 place of the file that sign-off reads (``files.gds`` in
@@ -340,16 +340,13 @@ procedures into ``build/pnr/views/trial/kaweah_rbn_trial_fill.gds`` and
 measures it with ``scripts/gds_density.py`` into ``density.txt``. The trial
 fills the die less a 3 um margin, puts no Activ, GatPoly or Metal1 to Metal4
 fill over the SRAM macros (which carry their own density), and draws nothing
-on TopMetal2. On route-7's GDS it took 29 minutes on one thread, 27 of them
-in the kit's fill procedures. Its GDS is not a view and has not been through
-DRC.
+on TopMetal2. On route-9's GDS it took 30 minutes on one thread, beside
+sign-off's release run. Its GDS is not a view and has not been through DRC.
 
 The table gives each layer's density over the block's die, as drawn and
 after the trial fill, and the lowest and highest density after the trial
 fill in 800 um windows stepped by 400 um and cut at the die edge. The
-figures are from run route-7, whose ``make views`` still filled the GDS it
-handed off. The trial fill of the same final GDS gives exactly the same
-table. A later run will renew them. The limits are those of the SG13G2
+figures are from run route-9. The limits are those of the SG13G2
 Layout Rules (sections 5.6, 5.9, 5.16 to 5.18 and 5.22), which give no
 window limit for GatPoly or TopMetal1.
 
@@ -357,12 +354,12 @@ window limit for GatPoly or TopMetal1.
 Layer      Drawn  Filled       Global rule  Lowest window  Highest window  Window rule
 =========  =====  ===========  ===========  =============  ==============  ===========
 Activ      30.7%  34.0%        35 to 55%    32.4%          35.6%           25 to 65%
-GatPoly    20.8%  22.8%        15% min.     21.4%          24.2%           none
+GatPoly    20.8%  22.8%        15% min.     21.4%          24.3%           none
 Metal1     26.2%  30.0%        35 to 60%    28.4%          34.1%           25 to 75%
-Metal2     17.0%  27.5%        35 to 60%    22.4%          35.7%           25 to 75%
+Metal2     17.0%  27.6%        35 to 60%    22.4%          35.7%           25 to 75%
 Metal3     19.9%  28.8%        35 to 60%    25.2%          35.7%           25 to 75%
-Metal4     19.2%  29.9%        35 to 60%    25.2%          39.2%           25 to 75%
-Metal5     10.9%  28.3%        35 to 60%    25.5%          31.9%           25 to 75%
+Metal4     19.2%  29.9%        35 to 60%    25.3%          39.2%           25 to 75%
+Metal5     10.9%  28.3%        35 to 60%    25.6%          31.8%           25 to 75%
 TopMetal1  5.5%   32.3%        25 to 70%    31.8%          33.1%           none
 =========  =====  ===========  ===========  =============  ==============  ===========
 
@@ -470,26 +467,23 @@ timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
 ``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
 handed off.
 
-In run route-7, ``make views`` still filled the GDS and took 27 minutes
-alongside sign-off, 26 of them in the kit's fill procedures. With the GDS
-copied instead, ``make views`` on route-7's final database took 2 minutes.
-The LEF, netlists, SDC and Liberty it wrote were identical to route-7's, and
-the SPEF differed only in its date line. Every check of ``make check-views``
-passed, the GDS check with this line::
+In run route-9, ``make views`` took 2 minutes beside sign-off. Every check
+of ``make check-views`` passed, the GDS check with this line::
 
-   pass  signed-off GDS: sha256 0b5c6df1e242a96353e954f022a8e48e518594c61e1234e2677cb22cf7a79e0c, the same as build/pnr/8_final.gds
+   pass  signed-off GDS: sha256 2384b847fbc285330feebec01db4135cb1564fc76e536d0a47a3f1f659db551f, the same as build/pnr/8_final.gds
 
 ``make check-views-bad`` on the same views saw each check fail on its fault,
 with these lines among others (the sums are shortened here)::
 
-   FAIL  signed-off GDS: sha256 034349e0... of build/checks/bad/extra_shape.gds differs from 0b5c6df1... of build/pnr/8_final.gds
+   FAIL  signed-off GDS: sha256 dc121c38... of build/checks/bad/extra_shape.gds differs from 2384b847... of build/pnr/8_final.gds
    FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
    FAIL  lef gate area: vf_data[0]
    FAIL  spef slow capacitance unit: *C_UNIT 1 PF, 1.12 PF wanted
    FAIL  lib corners differ: bp_first, bp_valid, bp_sample[63] and 86 more
 
-The GDS check fails in the same way on route-7's filled view GDS and on the
-trial-filled GDS, and passes every other item on both.
+The GDS with the TopMetal2 strap also fails the identity check. Route-7's
+filled view GDS and the trial-filled GDS failed it in the same way when the
+check was first run.
 
 What was not checked:
 

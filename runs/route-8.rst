@@ -152,13 +152,13 @@ Two trials of the ECO's repair on route-9's routed database (scratch copies
 of ``flow/eco.tcl``, not committed), read by the stage's own report on a new
 extraction:
 
-=======  =====================  ========  ==========================  ==============
-Run      Moves                  Margin    Repair expected             After re-route
-=======  =====================  ========  ==========================  ==============
-route-9  sizeup, swap           0.05 ns   +0.054 ns (2 sizes, 1 swap)  +0.049 ns
-eco-5    sizeup, swap           0.2 ns    +0.211 ns (5, 15)            +0.08 ns
-eco-6    sizeup                 0.2 ns    +0.143 ns (13, 0)            +0.09 ns
-=======  =====================  ========  ==========================  ==============
+=======  ============  =======  =============================  ==============
+Run      Moves         Margin   Repair expected                After re-route
+=======  ============  =======  =============================  ==============
+route-9  sizeup, swap  0.05 ns  +0.054 ns (2 sizes, 1 swap)    +0.049 ns
+eco-5    sizeup, swap  0.2 ns   +0.211 ns (5 sizes, 15 swaps)  +0.08 ns
+eco-6    sizeup        0.2 ns   +0.143 ns (13 sizes)           +0.09 ns
+=======  ============  =======  =============================  ==============
 
 The pin swaps are expected to gain far more than they keep. Our reading,
 not checked further, is that after a swap the extracted network no longer
