@@ -6,8 +6,24 @@ an empty ``build/``. It ran synthesis, the layout stages at four threads,
 the GDS, ``signoff run signoff/kaweah_rbn.toml -j 12 --record`` with the
 hand-off views written alongside, and then the own checks with each one's
 bad input. It took 115 minutes, from 11:57 to 13:52, of which sign-off's DRC
-took 46. Sign-off read the kit's cell and SRAM Liberty at every corner
-(runs/route-8.rst gives the files).
+took 46.
+
+Sign-off read the kit's cell and SRAM Liberty at every corner. Each timing
+session's script (``build/signoff/kaweah_rbn/timing/MODE/CORNER/sta.tcl``)
+lists, in both modes, under ``$PDK_ROOT/ihp-sg13g2/libs.ref``::
+
+   slow_1p08V_125C  sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+                    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+                    sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   typ_1p20V_25C    sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+                    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+                    sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+   fast_1p32V_m40C  sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+                    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+                    sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+No other cell or SRAM Liberty is named anywhere in the scripts and logs
+that sign-off wrote in this run.
 
 Placement gave exactly place-13, and the tree exactly cts-18: twelve
 registers on branch nets got leaf buffers, and the 36 wedge product
