@@ -489,6 +489,9 @@ What was not checked:
 
 * The density rules. Sign-off's DRC leaves them out, and they can only be
   met on the chip. The trial-filled GDS was not run through DRC or LVS.
+* The GDS identity check compares the view with ``8_final.gds`` as it lies
+  in the build, not with a sum that sign-off recorded, so a GDS rebuilt after
+  sign-off and copied again would pass it.
 * The antenna values were not compared with a second tool, and the chip's
   router has not read them.
 * The SPEF was made with sign-off's extraction settings but was not compared
