@@ -59,7 +59,7 @@ input (runs/route-9.rst). `signoff run --release` on the same checkout gave
 | Change | Why | Effect (route-9 against route-7) |
 |---|---|---|
 | Sign-off reads the kit's cell Liberty (revision 0.1.4) and the kit's SRAM views at every corner (`signoff/kaweah_rbn.toml`) | the chip is timed with the kit's library and with the block's models, which come from it; release 1.0 was signed off with the flow platform's copy (0.1.3), about 0.2 ns faster on long paths | route-7's own database reads -0.064 ns with the kit's library (runs/route-8.rst) |
-| Registers that the tree builder left on branch nets get a leaf buffer (`flow/cts.tcl`) | twelve registers were clocked up to 0.35 ns early, the worst endpoint among them | register skew 0.475 to 0.323 ns at slow |
+| Registers that the tree builder left on branch nets get a leaf buffer (`flow/cts.tcl`) | twelve registers were clocked up to 0.35 ns early, the worst endpoint among them | sign-off's clock skew over all registers 0.475 to 0.323 ns at slow |
 | The wedge's 36 channel-product registers are clocked one buffer after their leaf | the products are a 12 by 17 bit multiply in one cycle, and the stage after them had 0.42 ns to spare | about 0.13 ns moved to the product stage |
 | The views hand over `8_final.gds` itself, without fill | DRC and LVS judged that file; fill is the chip's, and the block cannot meet the density rules on its own area (doc/integration.rst, GDS and fill) | `make views` checks the identity by SHA-256; the trial fill moved to `make density-trial` |
 
