@@ -238,7 +238,7 @@ remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
 # Legalization
-set_placement_padding -global -left 1 -right 1
+set_cell_padding
 detailed_placement
 check_placement -verbose
 save_stage 5_cts.odb

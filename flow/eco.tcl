@@ -7,30 +7,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Extracted parasitics
-# The routed wires are extracted with the kit's rules and sign-off's via
-# resistances, in a session of their own, and each corner gets sign-off's
-# capacitance scale, so that repair sees the detours and coupling that the
-# global-route estimate missed.
-proc read_extracted {database name} {
-  global pnr_dir
-  set spef $pnr_dir/$name.spef
-  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
-    openroad -exit -no_init -no_splash $::flow_dir/extract.tcl >$pnr_dir/logs/${name}_extract.log 2>@1
-  set handle [open $spef]
-  set text [read $handle]
-  close $handle
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
-      error "no C_UNIT line in $spef"
-    }
-    set handle [open $pnr_dir/${name}_$corner.spef w]
-    puts -nonewline $handle $scaled
-    close $handle
-    read_spef -corner $corner $pnr_dir/${name}_$corner.spef
-  }
-}
-
 # Instance masters and locations, to find what a repair changed
 proc placement_state {} {
   set state [dict create]
@@ -100,11 +76,12 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair
-# Setup is repaired by sizing and pin swaps alone. New buffers had to be
-# legalized among locked cells, and on route-4 a slew buffer landed 250 um
-# from its loads. Slew and capacitance were repaired at the route stage on
-# an estimate that agrees with this extraction. Setup repair holds scan_en
-# low, as in the route stage.
+# Setup is repaired by sizing alone, with 0.2 ns of margin. New buffers had
+# to be legalized among locked cells, and on route-4 a slew buffer landed
+# 250 um from its loads. Pin swaps promised far more than they kept once the
+# nets were routed again (runs/route-8.rst, eco-5 and eco-6). Slew and
+# capacitance were repaired at the route stage on an estimate that agrees
+# with this extraction. Setup repair holds scan_en low, as in the route stage.
 set before [placement_state]
 remove_fillers
 set_global_routing_layer_adjustment Metal2 0.65
@@ -112,7 +89,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap"
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "sizeup"
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 legalize_changed $before
@@ -131,7 +108,7 @@ if {[check_antennas] > 0} {
   set before [placement_state]
   remove_fillers
   global_route -start_incremental
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  repair_antennas_with_held_nets sg13g2_antennanp -iterations 1 -ratio_margin 30
   legalize_changed $before
   unroute_nets_of [changed_instances $before]
   global_route -end_incremental

@@ -168,6 +168,11 @@ foreach macro [instances_of_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
 }
 puts "place: [llength $capture_registers] capture registers at their macro pins"
 
+# Spare cells
+# They are placed and fixed before global placement, in the rows that it
+# uses, so the strips get none (doc/spec.rst, Spare cells).
+source [file dirname [info script]]/spares.tcl
+
 # Global placement
 # A target density of 0.65 keeps each unit's cells together instead of
 # spreading them over the whole channel.
@@ -210,7 +215,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp
 remove_rebuffer_chains
 
 # Legalization
-set_placement_padding -global -left 1 -right 1
+set_cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -63,7 +63,7 @@ $(PNR_DIR)/sums/pdn: pnr-force
 	$(call pnr_sum,flow/pdn.tcl $(PNR_SETUP))
 
 $(PNR_DIR)/sums/place: $(PNR_SDC) pnr-force
-	$(call pnr_sum,flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
+	$(call pnr_sum,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
 
 $(PNR_DIR)/sums/cts: $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/cts.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
@@ -109,20 +109,22 @@ $(FINAL_GDS): $(FINAL_DB) $(PNR_DIR)/sums/gds
 # for the abstract and netlists, one per mode for the SDC and one per corner
 # for SPEF and Liberty
 VIEW_DIR ?= $(PNR_DIR)/views
+VIEW_DB ?= $(FINAL_DB)
+VIEW_GDS ?= $(FINAL_GDS)
 SDC_SHIFT ?= constraints/kaweah_rbn_shift.sdc
 export FINAL_DB VIEW_DIR SDC_FUNC SDC_SHIFT
 
 define view_session
-	VIEW_SESSION=$(1) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl >$(PNR_DIR)/logs/views_$(1).log 2>&1 \
+	VIEW_SESSION=$(1) FINAL_DB=$(VIEW_DB) $(OPENROAD) -exit -no_init -no_splash flow/views.tcl >$(PNR_DIR)/logs/views_$(1).log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/logs/views_$(1).log; exit 1; }
 	@grep '^views:' $(PNR_DIR)/logs/views_$(1).log
 endef
 
 # The GDS is handed off as sign-off judged it, without fill. The chip fills
 # the block's area with its own, since the density rules are judged on the die.
-views: $(FINAL_DB) $(FINAL_GDS)
+views: $(VIEW_DB) $(VIEW_GDS)
 	@mkdir -p $(VIEW_DIR) $(PNR_DIR)/logs
-	cp $(FINAL_GDS) $(VIEW_DIR)/kaweah_rbn.gds
+	cp $(VIEW_GDS) $(VIEW_DIR)/kaweah_rbn.gds
 	$(call view_session,abstract)
 	python3 scripts/lef_abstract.py $(VIEW_DIR)/kaweah_rbn.abstract.lef $(VIEW_DIR)/kaweah_rbn.ports.txt \
 	  $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) -o $(VIEW_DIR)/kaweah_rbn.lef

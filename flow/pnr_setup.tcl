@@ -122,3 +122,57 @@ proc remove_rebuffer_chains {} {
   }
   puts "rebuffer chains: [llength $names] cells removed"
 }
+
+# Placement padding
+# One site each side of every cell, but none inside the spare clusters,
+# whose cells abut and stay fixed.
+proc set_cell_padding {} {
+  set_placement_padding -global -left 1 -right 1
+  set spares [get_cells -quiet spare_*]
+  if {[llength $spares] > 0} {
+    set_placement_padding -instances $spares -left 0 -right 0
+  }
+}
+
+# Extracted parasitics
+# The routed wires are extracted with the kit's rules and sign-off's via
+# resistances, in a session of their own, and each corner gets sign-off's
+# capacitance scale, so that repair sees the detours and coupling that the
+# global-route estimate missed.
+proc read_extracted {database name} {
+  global pnr_dir
+  set spef $pnr_dir/$name.spef
+  exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef \
+    openroad -exit -no_init -no_splash $::flow_dir/extract.tcl >$pnr_dir/logs/${name}_extract.log 2>@1
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "no C_UNIT line in $spef"
+    }
+    set handle [open $pnr_dir/${name}_$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $pnr_dir/${name}_$corner.spef
+  }
+}
+
+# Antenna repair
+# Some nets are dont_touch: those into the buffer macros' A_ADDR, against
+# hold cells (cts.tcl), and the spare cells' ties. A diode is no delay cell
+# and changes no logic, so the repair gets them free for its run, and they
+# are held again after it.
+proc repair_antennas_with_held_nets {args} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  repair_antennas {*}$args
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}

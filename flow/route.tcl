@@ -39,7 +39,7 @@ global_route -end_incremental
 # The kit's SRAM abstracts give every input its gate area and every output
 # its diffusion area, so the repair covers the nets into the macros as well.
 estimate_parasitics -global_routing
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+repair_antennas_with_held_nets sg13g2_antennanp -iterations 5 -ratio_margin 30
 
 # Fill
 # The fill goes in after antenna repair, whose diodes need free sites. Decap
@@ -57,7 +57,7 @@ detailed_route \
 # Antennas left by the detailed route get diodes and a second route
 if {[check_antennas] > 0} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  repair_antennas_with_held_nets sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_placement
   filler_placement $fill_masters
   global_connect

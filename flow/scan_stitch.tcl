@@ -85,9 +85,10 @@ proc output_net {inst} {
 }
 
 # Scan flops
+# Spare flops stay out of the chains.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+  if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lassign [inst_center $inst] x y
     lappend flops [list $inst $x $y]
   }

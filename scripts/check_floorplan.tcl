@@ -324,8 +324,9 @@ check "supply pins" [expr {[lsort -unique $supply_pin_layers] eq "TopMetal1"}] \
 check "signal layers" [expr {$high_signal == 0}] "$high_signal signal wire shapes above Metal5"
 
 # Scan chains
+# Spare flops are scan flops outside the chains, counted apart.
 proc is_scan_flop {inst} {
-  return [regexp {^sg13g2_sdf} [[$inst getMaster] getName]]
+  return [expr {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 proc is_repeater {inst} {
@@ -392,12 +393,16 @@ foreach inst [$block getInsts] {
 check "scan flops" [expr {[llength $scan_flops] > 0}] "[llength $scan_flops] scan flops"
 
 set plain 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^sg13g2_df} [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_df} $master]} {
     incr plain
+  } elseif {[regexp {^sg13g2_sdf} $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   }
 }
-check "scan replacement" [expr {$plain == 0}] "$plain flops without scan"
+check "scan replacement" [expr {$plain == 0}] "$plain flops without scan, $spare_flops spare flops apart"
 
 if {$stitched == 0} {
   puts "note  scan chains: not stitched in this database"

@@ -103,6 +103,8 @@ instance = re.compile(r"(\n\s*sg13g2_sdf\w+\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", re
 delays = []
 
 def delay_q(match):
+    if re.search(r"sg13g2_sdf\w+\s+spare_", match.group(1)):
+        return match.group(0)
     body, count = re.subn(r"\.Q\(([^()]*)\)", lambda pin: record(pin.group(1)), match.group(2))
     if count != 1:
         sys.exit(f"a scan flop with {count} Q pins: {match.group(0)[:120]}")
@@ -125,6 +127,8 @@ assigns = "".join(f" assign #0.1 {net} = {name};\n" for name, net in delays)
 text = head + wires + cells.replace("\nendmodule", "\n" + assigns + "endmodule", 1)
 open(sys.argv[2], "w").write("`timescale 1ns / 1ps\n" + text)
 print(f"scan_shift: {len(delays)} scan flops given a Q delay")
+spares = re.findall(r"\n\s*sg13g2_sdf\w+\s+(spare_\w+)\s*\(", cells)
+print(f"scan_shift: {len(spares)} spare flops outside the chains, not shifted")
 EOF
 
 # Compile and run
