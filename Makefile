@@ -41,7 +41,14 @@ $(SYNTH_NETLIST): $(RTL) design.json flow/synth.tcl
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/$(TOP).cells.txt
 
+# The hand-off views come from the ECO level's database, the block that the
+# chip takes (eco/eco1.mk).
+ECO1_DIR := build/eco1
+VIEW_DB := $(ECO1_DIR)/pnr/1_eco1.odb
+VIEW_GDS := $(ECO1_DIR)/pnr/2_final.gds
+
 include flow/pnr.mk
+include eco/eco1.mk
 
 # Checks
 bench:
@@ -63,15 +70,18 @@ early: $(PNR_DIR)/4_place.odb
 ci:
 	bash .ci/run
 
-SIGNOFF_JOBS ?= 12
+# The base and the ECO level are signed off side by side, each with half the
+# jobs, and the ECO stage is built while the base is judged.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_LOGS := $(PNR_DIR)/logs
 
-# The views are written while sign-off runs.
 signoff: $(FINAL_GDS)
-	@mkdir -p $(PNR_DIR)/logs
-	$(MAKE) views >$(PNR_DIR)/logs/views.out 2>&1 & views=$$!; \
-	  signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record; status=$$?; \
-	  $(MAKE) own-checks own-checks-bad loop-slack || status=1; \
-	  wait $$views && $(MAKE) check-views-bad || { tail -20 $(PNR_DIR)/logs/views.out; status=1; }; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record >$(SIGNOFF_LOGS)/signoff_base.out 2>&1 & base=$$!; \
+	  $(MAKE) eco1-signoff >$(SIGNOFF_LOGS)/signoff_eco1.out 2>&1 & eco=$$!; \
+	  status=0; wait $$base || status=1; wait $$eco || status=1; \
+	  tail -n 1 $(SIGNOFF_LOGS)/signoff_base.out $(SIGNOFF_LOGS)/signoff_eco1.out; \
+	  $(MAKE) own-checks own-checks-bad loop-slack eco1-checks check-views-bad || status=1; \
 	  exit $$status
 
 # Own sign-off scripts, results under build/checks
@@ -136,17 +146,17 @@ own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb formal-bad
 
 # Hand-off views, checked as make views leaves them
 check-views:
-	$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEW_DIR)/kaweah_rbn.gds -rd final=$(FINAL_GDS)
+	$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(VIEW_DIR)/kaweah_rbn.gds -rd final=$(VIEW_GDS)
 	python3 scripts/check_views.py $(VIEW_DIR)
 
 check-views-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(KLAYOUT) -zz -r tests/cases/gds_topmetal2.py -rd source=$(VIEW_DIR)/kaweah_rbn.gds \
 	  -rd target=$(CHECKS_DIR)/bad/topmetal2.gds >$(CHECKS_DIR)/bad/topmetal2_copy.log 2>&1
-	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/topmetal2.gds -rd final=$(FINAL_GDS),gds_topmetal2,FAIL  no TopMetal2: 1 shapes)
+	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/topmetal2.gds -rd final=$(VIEW_GDS),gds_topmetal2,FAIL  no TopMetal2: 1 shapes)
 	$(KLAYOUT) -zz -r tests/cases/gds_extra_shape.py -rd source=$(VIEW_DIR)/kaweah_rbn.gds \
 	  -rd target=$(CHECKS_DIR)/bad/extra_shape.gds >$(CHECKS_DIR)/bad/extra_shape_copy.log 2>&1
-	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/extra_shape.gds -rd final=$(FINAL_GDS),gds_extra_shape,FAIL  signed-off GDS: sha256)
+	$(call must_fail,$(KLAYOUT) -zz -r scripts/check_gds.py -rd gds=$(CHECKS_DIR)/bad/extra_shape.gds -rd final=$(VIEW_GDS),gds_extra_shape,FAIL  signed-off GDS: sha256)
 	sed -f tests/cases/lef_no_antenna.sed $(VIEW_DIR)/kaweah_rbn.lef >$(CHECKS_DIR)/bad/no_antenna.lef
 	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --lef $(CHECKS_DIR)/bad/no_antenna.lef,lef_no_antenna,FAIL  lef gate area: vf_data\[0\])
 	sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $(VIEW_DIR)/kaweah_rbn_slow.spef >$(CHECKS_DIR)/bad/unscaled.spef
@@ -160,9 +170,9 @@ TRIAL_DIR := $(VIEW_DIR)/trial
 TRIAL_GDS := $(TRIAL_DIR)/$(TOP)_trial_fill.gds
 
 density-trial:
-	@test -f $(FINAL_GDS) || { echo "density-trial: no $(FINAL_GDS), make gds first"; exit 1; }
+	@test -f $(VIEW_GDS) || { echo "density-trial: no $(VIEW_GDS), make gds first"; exit 1; }
 	@mkdir -p $(TRIAL_DIR) $(PNR_DIR)/logs
-	$(KLAYOUT) -zz -r scripts/gds_fill.py -rd target=$(TRIAL_GDS) $(FINAL_GDS) \
+	$(KLAYOUT) -zz -r scripts/gds_fill.py -rd target=$(TRIAL_GDS) $(VIEW_GDS) \
 	  >$(PNR_DIR)/logs/trial_fill.log 2>&1 || { tail -30 $(PNR_DIR)/logs/trial_fill.log; exit 1; }
 	$(KLAYOUT) -zz -r scripts/gds_density.py -rd gds=$(TRIAL_GDS) -rd out=$(VIEW_DIR)/density.txt
 
@@ -171,10 +181,10 @@ integration-figures: density-trial
 	@for file in kaweah_rbn_slow.spef kaweah_rbn_fast.spef kaweah_rbn_slow.lib kaweah_rbn_fast.lib; do \
 	  test -f $(VIEW_DIR)/$$file || { echo "integration-figures: no $(VIEW_DIR)/$$file, make views first"; exit 1; }; \
 	done
-	$(OPENROAD) -exit -no_init -no_splash scripts/pin_table.tcl >$(PNR_DIR)/logs/figures_pins.log 2>&1 \
+	FINAL_DB=$(VIEW_DB) $(OPENROAD) -exit -no_init -no_splash scripts/pin_table.tcl >$(PNR_DIR)/logs/figures_pins.log 2>&1 \
 	  || { tail -20 $(PNR_DIR)/logs/figures_pins.log; exit 1; }
 	for corner in slow fast; do \
-	  FIGURE_CORNER=$$corner $(OPENROAD) -exit -no_init -no_splash scripts/port_timing.tcl \
+	  FIGURE_CORNER=$$corner FINAL_DB=$(VIEW_DB) $(OPENROAD) -exit -no_init -no_splash scripts/port_timing.tcl \
 	    >$(PNR_DIR)/logs/figures_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/logs/figures_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/integration_tables.py $(VIEW_DIR) $(PNR_DIR)/scan_chains.txt

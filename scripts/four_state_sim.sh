@@ -5,10 +5,12 @@ set -u -o pipefail
 
 skip_reset=0
 rtl_edit=""
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --skip-reset) skip_reset=1 ;;
     --rtl-edit) rtl_edit="${2:-}"; shift ;;
+    --design) design="${2:-}"; shift ;;
     *) echo "four_state: unknown option $1"; echo "FOUR-STATE FAIL"; exit 2 ;;
   esac
   shift
@@ -36,18 +38,20 @@ cell_models=(
   "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 )
 bench=tests/four_state/four_state_tb.sv
-for file in "${models[@]}" "${cell_models[@]}" "$bench" design.json; do
+for file in "${models[@]}" "${cell_models[@]}" "$bench" "$design"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-[ ${#rtl[@]} -gt 0 ] && [ -n "${rtl[0]}" ] || fail "cannot read the RTL list from design.json"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ ${#rtl[@]} -gt 0 ] && [ -n "${rtl[0]}" ] || fail "cannot read the RTL list from $design"
 
 # Build folder per case
 if [ -n "$rtl_edit" ]; then
   work="build/checks/four_state/$(basename "$rtl_edit" .sed)"
 elif [ "$skip_reset" = 1 ]; then
   work=build/checks/four_state/skip_reset
+elif [ "$design" != design.json ]; then
+  work="build/checks/four_state/$(basename "$(dirname "$design")")"
 else
   work=build/checks/four_state/main
 fi

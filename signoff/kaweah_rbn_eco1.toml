@@ -1,0 +1,35 @@
+include = ["signoff/kaweah_rbn.limits.toml", "signoff/kaweah_rbn.common.toml"]
+design = "build/eco1/design.json"
+
+[files]
+synth = "build/eco1/synth/kaweah_rbn.v"
+odb = "build/eco1/pnr/1_eco1.odb"
+gds = "build/eco1/pnr/2_final.gds"
+
+# The ECO rewires spare cells and routes the touched nets again, so only the
+# signal layers and their vias may change.
+[frozen]
+start = "build/pnr/7_eco.odb"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "padding packets (doc/spec.rst, Engineering change 1) are a metal-only change on the spare cells of the signed-off base"
+
+# The bench runs read the patched cases, so their names carry the folder.
+[power]
+workload = "cases=cases,test=sustained_workload"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
