@@ -187,3 +187,84 @@ in the reference model.
        the old one and stages the new one.
      - ``+test=ring_errors`` (lone ``RING_B`` and repeated ``RING_A``, with
        the ring empty and filled ahead)
+
+Spare cells and engineering change 1
+=====================================
+
+The spare-cell plan and the padding-packet change (specification, Spare
+cells and Engineering change 1, and the interface specification, Packets)
+were reviewed in the same way before the layout was built, from the
+specification and the plan alone. The timing cases were run in OpenSTA on
+small netlists and the tool behaviour on small databases. Each finding below
+came with a failing case, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - Spare flops with their clock pin tied low are unclocked registers, so
+       ``check_setup`` reported 40 of them and the ``constrained`` check of
+       every sign-off run, the early one in CI included, failed.
+     - high
+     - The spare flops' clock pins are on the clock net before the tree is
+       built, and the tree takes them as sinks.
+     - ``constrained`` in the base and ECO sign-off runs and in CI's early
+       run
+   * - 14
+     - A later ECO that takes a spare flop had to hang it on the tree, which
+       changes the tree's sinks that a metal-only ECO must keep, and a plain
+       flop could not join a scan chain.
+     - medium
+     - The spare flop is ``sg13g2_sdfrbp_1``, clocked from the tree, with
+       its scan enable and scan input tied, so a metal change can stitch it
+       into a chain.
+     - ``frozen`` (``clock_tree``) in the ECO run; ``make check-floorplan``
+       and ``make scan-shift`` count the spare flops apart
+   * - 15
+     - The ECO may add no cell and the fill covers every free site, so a new
+       net that breaks the antenna rule had no repair. The AND gate's input
+       allows about 192 um of Metal3 before the net reaches its driver.
+     - medium
+     - The ECO repairs antennas by jumpers only and stops on any violation
+       left. Each cluster holds two spare antenna diodes for later ECOs.
+     - ``antenna`` in the ECO run; the ECO stage's antenna report
+   * - 16
+     - The reach derivation named ``sg13g2_nor2_1`` as the weakest spare,
+       but ``sg13g2_o21ai_1`` takes 10.6 ns/pF, and a base ``sg13g2_nor4_1``
+       driving a 480 um first net takes 1.76 ns on that net alone.
+     - low
+     - The derivation uses ``o21ai_1`` (360 um per long net), and a signal
+       from a weaker base cell goes through a spare ``buf_2`` first.
+     - document only
+   * - 17
+     - Twelve of 40 clusters lay in the ring pin channels and the strips
+       beyond the macro rows, whose rows global placement does not use. None
+       was the nearest cluster to any logic row, and they held 30% of the
+       spare area.
+     - low
+     - Clusters go only into rows that global placement uses, which gives
+       27 clusters and 1.5% of the cell area.
+     - the ``spares:`` line of the placement log
+   * - 18
+     - One fixed cluster fell within 3 um of the centre line of each loop
+       region, where the row-position loop is placed.
+     - low
+     - The loop regions are kept free of clusters.
+     - ``make loop-slack`` on the base and the ECO
+   * - 19
+     - With an opcode bit left on its tie, only the one-bit opcode of that
+       bit shows the fault, and no case sent 0x08, 0x10, 0x20 or 0x40. The
+       ``flags`` case expects ``BAD_PACKET`` for word 0 at the base.
+     - low
+     - The patched ``packets`` case sends every one-bit unknown opcode, 0xFF
+       and a random one, each next to a padding packet. The base's cases stay
+       as they are, and at the ECO level only the expected status after word
+       0 in ``flags`` changes.
+     - the ECO level's bench (``packets``, ``flags``); ``rtl`` and ``equiv``
+       of the ECO run

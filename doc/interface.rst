@@ -155,6 +155,9 @@ Packets may fall anywhere between data words, and bits not listed are ignored.
    * - Opcode
      - Name
      - Fields
+   * - 0x00
+     - ``PAD``
+     - None. Ignored, sets no flag (release 1.2, level ``kaweah_rbn_eco1``)
    * - 0x01
      - ``REG_WRITE``
      - [51:48] register index, [23:0] value
@@ -173,6 +176,14 @@ Packets may fall anywhere between data words, and bits not listed are ignored.
    * - other
      -
      - Ignored, sets ``BAD_PACKET``
+
+A padding packet lets the fetch unit fill a burst with zero packet words
+(``vf_tag`` = 1, ``vf_data`` = 0). It may
+stand anywhere a packet may, also between a ``RING_A`` and its ``RING_B``,
+which it leaves paired, and in the first cycle in which a word can be
+accepted after reset. Its other bits are ignored. The base level ``kaweah_rbn``
+(releases 1.0 and 1.1) has no padding packet and takes opcode 0x00 as
+unknown, so it sets ``BAD_PACKET``.
 
 For example, ``REG_WRITE`` of 0x000123 to ``CHAN_STEP`` is the word
 0x0101_0000_0000_0123, and a ``SYNC`` that drops two entries is
@@ -298,7 +309,8 @@ Status
      - Set when
    * - 0
      - ``BAD_PACKET``
-     - A packet has an unknown opcode or a ``REG_WRITE`` an unknown index
+     - A packet has an unknown opcode other than 0x00 or a ``REG_WRITE`` an
+       unknown index (at level ``kaweah_rbn``, 0x00 is unknown too)
    * - 1
      - ``RING_FULL``
      - A commit (entry or placeholder) finds 256 entries held and is dropped

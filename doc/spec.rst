@@ -735,6 +735,77 @@ core. The TopMetal1 straps are the block's supply pins. Signals are routed on
 Metal1 to Metal5, and TopMetal2 is left to the chip. Static IR drop is at most
 36 mV (3%) on VDD and on VSS, measured from the TopMetal1 straps.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a logic fix found after the masks are
+made can be taken by a change of the metal layers alone. They are grouped in
+clusters, and each cluster holds the cells of the usual small fixes.
+
+=====================  =====  =============================================
+Cell                   Count  Use
+=====================  =====  =============================================
+``sg13g2_sdfrbp_1``    1      Scan flop with reset, for a missing state bit
+``sg13g2_mux2_1``      1      Select
+``sg13g2_xor2_1``      1      Compare, invert on a condition
+``sg13g2_xnor2_1``     1      Compare
+``sg13g2_a21oi_1``     1      AND-OR-invert
+``sg13g2_o21ai_1``     1      OR-AND-invert
+``sg13g2_and2_1``      2      Gate a term
+``sg13g2_or2_1``       2      Add a term
+``sg13g2_nand2_1``     4      Decode
+``sg13g2_nor2_1``      4      Decode, zero detect
+``sg13g2_inv_1``       2      Invert
+``sg13g2_buf_2``       2      Drive a longer new net
+``sg13g2_antennanp``   2      Antenna diode for a new net
+``sg13g2_tielo``       6      Ties, eight inputs each
+=====================  =====  =============================================
+
+A cluster is two abutting rows, 45.12 um wide, and covers 312.1 um2, of which
+the ties are 43.5 um2.
+
+The pitch follows from how far an ECO net may run. The weakest spare output
+is the rising edge of ``sg13g2_o21ai_1``, which at the slow corner takes 10.6
+ns/pF (0.36 ns at 23 fF, 1.26 ns at 108 fF), and a routed signal wire here
+carries about 0.17 fF/um (runs/rc-correlation.rst). A typical fix adds two
+long nets, from the old logic to a cluster and back, and two or three gates
+inside the cluster. Giving that at most a quarter of the period (2.08 ns) at
+the slow corner allows each long net about 360 um. With clusters on a square
+grid of pitch p, no logic is further than about p from a cluster along the
+wires, so p = 235 um keeps the reach well inside that limit, also where the
+nearest cluster has run out of a cell and a neighbour must serve. Where the
+signal that a fix needs comes from a weaker base cell (``sg13g2_nor4_1`` takes
+18.5 ns/pF), the fix takes it through a spare ``sg13g2_buf_2`` first.
+
+``flow/spares.tcl`` lays a grid of 8 by 5 points over the core (235.1 um each
+way) and moves each point to the nearest pair of free rows among those that
+global placement uses. A point that then falls within half a pitch of an
+earlier cluster is dropped. The strips beyond the quad's rows (the ring pin
+channels and the corners beside the ring macros) get no clusters, since the
+placer leaves them to repair buffers and diodes and no logic lies there. The
+street between the columns has no rows at all, because its 80 um lie inside
+the macros' 40 um keep-outs. The loop regions and the capture-register rows
+are kept free. The clusters are placed and fixed after the capture registers
+and before global placement, so the placer works around them. Their names
+start with ``spare_``, and the ECO scripts find them by that prefix.
+
+This gives 27 clusters, nine along each edge of the central channel and in
+its middle, including its west end, where the input registers and packet
+decoder of the west strip sit. The spares take 8,426 um2, 1.5% of route-9's
+cell area of 557,378 um2. Every input is tied low through the cluster's own
+``sg13g2_tielo`` cells, and every output is open. The spare gates, the tie
+cells and their nets are marked dont_touch, so that repair and resizing leave
+them alone. The spare flops are not marked, since the tree builder stops on a
+dont_touch flop.
+
+The spare flops' clock pins are on the clock tree. A flop whose clock pin is
+tied shows up as an unclocked register in the timing checks, and an ECO that
+later hangs it on the tree would change the tree's sinks, which a metal-only
+change must keep. The 27 extra sinks add about 70 fF to the tree. The flops
+are scan flops with their scan enable and scan input tied, outside the
+chains, so that an ECO can stitch one in by metal. The project's scan checks
+count them apart.
+
 Timing budgets
 ==============
 
@@ -812,3 +883,77 @@ the write data, the write address and the address bits that come from counters
 miss it, and hold is repaired on those paths, ahead of each macro's address
 multiplexer. No hold cell goes between the recurrence and ``A_ADDR``, because
 one delay cell there would add about 0.7 ns to the loop.
+
+Engineering change 1: padding packets
+=====================================
+
+A fetch unit pads a block of packets to a whole burst with zero words. From
+release 1.2 a packet (``vf_tag`` = 1) whose opcode is 0x00 is a padding
+packet. It is ignored, whatever its other bits, and sets no flag. Every other
+unknown opcode still sets ``BAD_PACKET``, and nothing else changes. The
+behaviour at the ports is in the interface specification under Packets.
+
+The change is made after the base layout was signed off, as a metal-only ECO
+on spare cells. The base's RTL and flow scripts stay as they are, so the base
+database is rebuilt exactly. The level with the change is
+``kaweah_rbn_eco1``.
+
+RTL
+---
+
+In ``rbn_config`` the default branch of the packet decode becomes::
+
+   default: bad_packet = in_packet & (opcode != 8'h00);
+
+``bad_packet`` feeds only the register ``bad_packet_event``, and ``opcode``
+is ``in_data[63:56]``, the outputs of eight input registers in
+``rbn_ingress``. The patch in ``eco/`` also changes the reference model, its
+unit tests, the case generator and the bench cases, and ``make eco1-src``
+applies it to a copy of the sources.
+
+Netlist change
+--------------
+
+The new function is the old functional D input of
+``u_config.bad_packet_event`` (a scan flop, whose scan input stays on its
+chain) gated by a zero detect of the opcode::
+
+   d_new = d_old & (in_data[56] | ... | in_data[63])
+
+This is correct for every opcode: for 0x00 the old logic gives ``in_packet``
+and the new gives 0, and for every other opcode the second term is 1. It
+takes eight spare gates of one cluster:
+
+=================  ====================================  ====================
+Spare              Inputs                                Output
+=================  ====================================  ====================
+4 x ``nor2_1``     opcode bits 0-1, 2-3, 4-5, 6-7        pair is zero
+2 x ``nand2_1``    two pair outputs each                 half is not zero
+``or2_1``          the two half outputs                  opcode is not zero
+``and2_1``         old D net, opcode is not zero         new D of the flop
+=================  ====================================  ====================
+
+The ECO takes the cluster nearest to the centroid of the nine registers'
+pins. Those registers sit in the west strip and the west end of the central
+channel, so the new nets run about 100 to 250 um. The flag register has a
+whole cycle for four gates and two such nets, which the derivation under
+Spare cells puts at well under 2.1 ns, against 8.3 ns.
+
+ECO flow
+--------
+
+``flow/eco1.tcl`` reads the base's signed-off database, finds the registers
+and the spares by query, moves the spares' inputs off their ties onto the
+new nets and connects the flop's D to the AND gate. It then routes the
+touched nets again (incremental global route, their old wires removed,
+detailed route) on Metal1 to Metal5 and writes its own database, DEF, GDS
+and extraction. No cell is added, removed, moved or resized, and fill and
+the power grid are untouched.
+
+``signoff/kaweah_rbn_eco1.toml`` includes the same locked limits as the base.
+Its ``[frozen]`` table starts from the base's signed-off database and keeps
+the base layers, ports, pins, outline and clock tree, with Metal1 to Metal5
+and their vias open to change. ``rtl`` compares with the patched RTL,
+``equiv`` with the patched RTL's own synthesis, and the bench is the patched
+bench. Goals on the ``[frozen]`` figures hold the ECO to zero cells added,
+removed, moved and resized.

@@ -93,13 +93,17 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation |
+| `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation, and on the ECO level the patched model tests and bench, its synthesis and its early sign-off run |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
-| `make place` | floorplan, scan replacement, power grid, placement, scan stitching |
-| `make cts route eco gds` | clock tree, routing, the ECO stage on an extraction of the routed database, and the GDS of the ECO stage's database |
-| `make views` | the hand-off views in `build/pnr/views`: the signed-off GDS without fill, LEF with antenna figures, netlists with and without physical cells, SDC of each mode, SPEF and Liberty for the slow and fast corners, each checked; doc/integration.rst |
+| `make place` | floorplan, scan replacement, power grid, spare cells, placement, scan stitching |
+| `make cts route eco gds` | clock tree, routing, the timing ECO stage on an extraction of the routed database, and the GDS of that stage's database, the base level's final one |
+| `make views` | the hand-off views in `build/pnr/views`, from the ECO level's database: its signed-off GDS without fill, LEF with antenna figures, netlists with and without physical cells, SDC of each mode, SPEF and Liberty for the slow and fast corners, each checked; doc/integration.rst |
 | `make integration-figures` | the tables of doc/integration.rst from the views, including `make density-trial`, the layer densities after a trial fill by the kit's fill procedures (half an hour on one thread) |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run signoff/kaweah_rbn.toml` with the views written alongside, and the project's own checks |
+| `make eco1-src eco1-model-test` | the ECO level's sources: `eco/padding.patch` applied to a copy in `build/eco1/src`, and the patched model's unit tests |
+| `make eco1-bench` | the patched bench through `signoff --only design,bench` on `signoff/kaweah_rbn_eco1.toml` |
+| `make eco1 eco1-gds eco1-synth` | the metal-only ECO stage on the base's final database (`flow/eco1.tcl`), its GDS, and the synthesis of the patched RTL that `equiv` compares with |
+| `make signoff` | everything from a clean checkout: the base to GDS, then `signoff run` on the base and, side by side, the ECO stage and `signoff run` on the ECO level with the views written from its database, and the project's own checks on both levels |
+| `make eco1-checks` | the own checks on the ECO level: four-state reset on the patched RTL, scan shift, outline and floorplan on its database, loop slack |
 | `make loop-slack` | the row-position loop's slack at each macro on sign-off's database |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
@@ -117,10 +121,11 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `tb/`, `tests/cases/` | self-checking testbench and its cases, made by `tests/cases/gen_cases.py` from the model |
 | `model/` | bit-exact reference model in Python and its unit tests |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `Makefile` and `flow/pnr.mk` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `Makefile` and `flow/pnr.mk`; `flow/spares.tcl` places the spare cells and `flow/eco1.tcl` is the metal-only ECO |
+| `eco/` | the ECO level's change as a patch to the frozen sources, and its make rules |
 | `scripts/` | own checks: floorplan and scan targets, four-state simulation, scan shift, outline measurement |
 | `formal/` | proofs of the clock-gate and read tables and of the mutant check's survivors, their harnesses and proof models |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
+| `signoff/` | sign-off configuration of each level (`kaweah_rbn.toml`, `kaweah_rbn_eco1.toml`, their shared part `kaweah_rbn.common.toml`), the specification's limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the layout picture |
 
