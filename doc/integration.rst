@@ -408,9 +408,15 @@ reset can cut a view's output short.
 Hand-off views
 ==============
 
-``make views`` writes every view to ``build/pnr/views`` from the final
-database (``FINAL_DB``) and its GDS (``FINAL_GDS``), and then runs
-``make check-views`` on them. ``make check-views-bad`` runs the same checks
+``make views`` writes every view to ``build/pnr/views`` from the ECO level's
+database (``VIEW_DB``, ``build/eco1/pnr/1_eco1.odb``) and its GDS
+(``VIEW_GDS``, ``build/eco1/pnr/2_final.gds``), and then runs
+``make check-views`` on them. From release 1.2 on, the chip takes the ECO
+level, which differs from the base only in the metal and via layers that join
+eight spare gates to the flag logic. Its ports, pins, outline, clock tree and
+base layers are the base's, which sign-off's ``frozen`` check shows. The
+views of releases 1.0 and 1.1 came from the base's final database
+(``build/pnr/7_eco.odb``). ``make check-views-bad`` runs the same checks
 on copies with one fault each (a TopMetal2 strap in the GDS, one Metal1
 shape added to the GDS, the antenna values taken out of one LEF pin, an
 unscaled SPEF, and the slow model given as the fast one) and passes only
@@ -425,7 +431,7 @@ when each check fails on its fault.
      - Checked by ``make check-views``
    * - GDS
      - ``kaweah_rbn.gds``
-     - The same SHA-256 sum as ``FINAL_GDS``, one top cell ``kaweah_rbn``,
+     - The same SHA-256 sum as ``VIEW_GDS``, one top cell ``kaweah_rbn``,
        every shape inside the die, and no shape of any datatype on TopVia2
        or TopMetal2 (``scripts/check_gds.py``)
    * - LEF

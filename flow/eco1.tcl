@@ -18,6 +18,29 @@ set_signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare area and utilization of the base, fill and diodes aside
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set cell_area 0.0
+set macro_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
+  }
+}
+set um2 [expr {double($dbu) * $dbu}]
+puts [format "eco1: base cells %.0f um2 with %.0f um2 of spares, utilization %.2f%% with them and %.2f%% without" \
+  [expr {$cell_area / $um2}] [expr {$spare_area / $um2}] [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+  [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
+
 proc driver_inst {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -157,6 +180,9 @@ set and_gate [lindex [dict get $free $cluster,and2_1] 0]
 set used [concat $nors $nands [list $or_gate $and_gate]]
 
 # Rewiring
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
 set touched [dict create]
@@ -237,9 +263,6 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -end_incremental
 detailed_route -output_drc $pnr_dir/reports/1_eco1_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -259,11 +282,9 @@ write_db $pnr_dir/1_eco1.odb
 write_def $pnr_dir/1_eco1.def
 write_verilog $pnr_dir/1_eco1.v
 
-# New nets
-foreach net [concat $pair_nets $half_nets [list $opcode_set $new_d]] {
-  set box [$net getTermBBox]
-  puts [format "eco1: net %-26s %3d pins, pin box %.1f x %.1f um" [$net getName] [llength [$net getITerms]] \
-    [expr {([$box xMax] - [$box xMin]) / double($dbu)}] [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+# Routed length of the new nets and of the nets that gained a load
+foreach net [concat $opcode_nets [list $old_d_net] $pair_nets $half_nets [list $opcode_set $new_d]] {
+  report_wire_length -net [$net getName] -detailed_route
 }
 
 # Timing of the flag path on the flow's extraction

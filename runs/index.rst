@@ -61,6 +61,11 @@ route-8    ECO         -0.06    -0.06    +0.03     0         n/a   557,161      
 route-9    sign-off    +0.049   0.0      +0.032    0         0     557,378       make signoff from a clean checkout, kit's Liberty, SIGNOFF PASS
 eco-5      ECO         +0.08    0.0      +0.03     n/a       n/a   n/a           on route-9's route, 0.2 ns margin, flow's extraction
 eco-6      ECO         +0.09    0.0      +0.03     n/a       n/a   557,427       as eco-5, sizing only
+place-17   placement   n/a      n/a      n/a       n/a       n/a   n/a           40 spare clusters, padding failed (DPL-0011)
+cts-19     clock tree  -1.09    -8.35    +0.05     n/a       n/a   562,923       40 spare clusters, flop clocks tied
+place-18   placement   -0.24    -1.18    -0.31     n/a       n/a   523,523       27 reviewed spare clusters
+cts-20     clock tree  -1.13    -10.15   +0.05     n/a       n/a   559,893       tree on place-18
+route-10   route       -0.24    n/a      n/a       n/a       n/a   n/a           global repair, then ODB-0373 in antenna repair
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -85,6 +90,7 @@ Records
    route-7
    route-8
    route-9
+   spares-1
    release-1.0
    release-1.1
 
