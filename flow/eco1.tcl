@@ -288,11 +288,19 @@ foreach net [concat $opcode_nets [list $old_d_net] $pair_nets $half_nets [list $
 }
 
 # Timing of the flag path on the flow's extraction
+# The extraction session finds its database under PNR_DIR, so it is pointed
+# at this stage's folder.
+set ::env(PNR_DIR) $pnr_dir
 read_extracted 1_eco1.odb 1_eco1
+set zero_detect [sta::find_pin "[$or_gate getName]/X"]
 puts "eco1: flag path, slow corner"
 report_checks -to $flag_d -path_delay max -corner slow -format full_clock_expanded -fields {slew cap}
+puts "eco1: flag path through the zero detect, slow corner"
+report_checks -through $zero_detect -path_delay max -corner slow -fields {slew cap}
 puts "eco1: flag path, fast corner"
 report_checks -to $flag_d -path_delay min -corner fast -format full_clock_expanded -fields {slew cap}
+puts "eco1: flag path through the zero detect, fast corner"
+report_checks -through $zero_detect -path_delay min -corner fast -fields {slew cap}
 foreach net $opcode_nets {
   puts "eco1: [$net getName] [signal_loads $net] loads"
 }
