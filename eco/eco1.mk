@@ -75,5 +75,9 @@ eco1-checks: $(ECO1_DB) $(ECO1_DIR)/design.json
 	MEASURE_FLOORPLAN=$(PNR_DIR)/1_floorplan.odb MEASURE_OUTLINE=$(ECO1_DB) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl
 	CHECK_PLACED=$(ECO1_DB) $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS_DIR)/bad
+	TOP_WIRE_SOURCE=$(ECO1_DB) TOP_WIRE_TARGET=$(CHECKS_DIR)/bad/top_wire.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_top_wire.tcl >$(CHECKS_DIR)/bad/top_wire.log 2>&1
+	$(call must_fail,CHECK_PLACED=$(CHECKS_DIR)/bad/top_wire.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl,floorplan_top_wire,FAIL  signal layers: [1-9])
 	$(MAKE) --no-print-directory loop-slack LOOP_DB=$(ECO1_SIGNOFF_OUT)/layout/final.odb \
 	  LOOP_SPEF=$(ECO1_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=build/checks/eco1

@@ -282,6 +282,8 @@ check "pin layers" [expr {[llength $wrong_layer] == 0}] \
 set high_signal 0
 set grid_layers {}
 set bad_grid {}
+# Each routed wire is walked by a decoder, since a wire gives no list of its shapes.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -300,8 +302,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
+    $decoder begin $wire
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {[[$decoder getLayer] getName] ni $signal_layers} {
         incr high_signal
       }
     }
