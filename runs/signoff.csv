@@ -1,16 +1,31 @@
 name,figure,value
 kaweah_rbn,bench_latency_cycles,16
 kaweah_rbn,bench_view_cycles,4096
-kaweah_rbn,cell_area_um2,557378
+kaweah_rbn,cell_area_um2,566303
 kaweah_rbn,core_area_um2,2.21141e+06
 kaweah_rbn,die_area_um2,2.3559e+06
 kaweah_rbn,excepted_endpoints,0
 kaweah_rbn,exceptions,1
-kaweah_rbn,hold_slack_ns,0.031644
+kaweah_rbn,hold_slack_ns,0.038487
 kaweah_rbn,latency_spread_cycles,0
 kaweah_rbn,period_ns,8.333
-kaweah_rbn,power_mw,30.2906
-kaweah_rbn,setup_slack_ns,0.049303
+kaweah_rbn,power_mw,30.4335
+kaweah_rbn,setup_slack_ns,0.144221
 kaweah_rbn,synth_cells,28296
 kaweah_rbn,timed_endpoints,16499
-kaweah_rbn,wire_length_um,2.07252e+06
+kaweah_rbn,wire_length_um,2.14388e+06
+kaweah_rbn_eco1,bench_latency_cycles,16
+kaweah_rbn_eco1,bench_view_cycles,4096
+kaweah_rbn_eco1,cell_area_um2,566303
+kaweah_rbn_eco1,core_area_um2,2.21141e+06
+kaweah_rbn_eco1,die_area_um2,2.3559e+06
+kaweah_rbn_eco1,excepted_endpoints,0
+kaweah_rbn_eco1,exceptions,1
+kaweah_rbn_eco1,hold_slack_ns,0.038443
+kaweah_rbn_eco1,latency_spread_cycles,0
+kaweah_rbn_eco1,period_ns,8.333
+kaweah_rbn_eco1,power_mw,30.4413
+kaweah_rbn_eco1,setup_slack_ns,0.134544
+kaweah_rbn_eco1,synth_cells,28283
+kaweah_rbn_eco1,timed_endpoints,16499
+kaweah_rbn_eco1,wire_length_um,2.14496e+06
