@@ -789,9 +789,12 @@ are kept free. The clusters are placed and fixed after the capture registers
 and before global placement, so the placer works around them. Their names
 start with ``spare_``, and the ECO scripts find them by that prefix.
 
-This gives 27 clusters, nine along each edge of the central channel and in
-its middle, including its west end, where the input registers and packet
-decoder of the west strip sit. The spares take 8,426 um2, 1.5% of route-9's
+This gives 27 clusters (run route-11): eight along each edge of the central
+channel, seven across its middle, where the loop regions moved one point
+aside and merged another with its neighbour, and two in each of the west and
+east strips beside the macro rows. The channel's west end, where the input
+registers and the packet decoder sit, has one cluster at each edge and one in
+the middle. The spares take 8,426 um2, 1.5% of route-9's
 cell area of 557,378 um2. Every input is tied low through the cluster's own
 ``sg13g2_tielo`` cells, and every output is open. The spare gates, the tie
 cells and their nets are marked dont_touch, so that repair and resizing leave
@@ -933,11 +936,22 @@ Spare              Inputs                                Output
 ``and2_1``         old D net, opcode is not zero         new D of the flop
 =================  ====================================  ====================
 
-The ECO takes the cluster nearest to the centroid of the nine registers'
-pins. Those registers sit in the west strip and the west end of the central
-channel, so the new nets run about 100 to 250 um. The flag register has a
-whole cycle for four gates and two such nets, which the derivation under
-Spare cells puts at well under 2.1 ns, against 8.3 ns.
+The ECO takes the cluster nearest to the centroid of the nine registers
+that has the gates free. Those registers sit in the west strip and the west
+end of the central channel, and in run route-11 the ECO took ``spare_c17``,
+164 um from their centroid, at the north edge of the channel's west end.
+Each opcode net grew from 66 to 147 um to 203 to 256 um, and the new D net
+runs 152 um. The flag register has a whole cycle for the four gates, and
+the path through them had 6.16 ns of setup slack and 0.43 ns of hold slack
+on the flow's extraction (runs/route-11.rst).
+
+The cluster's other spares stay as they were. Two clusters lie within about
+210 um of the input registers (their centroid is at (47, 715) um):
+``spare_c10``, still whole, and ``spare_c17``, which keeps 2 NAND2, an AND2,
+an OR2, the MUX2, XOR2, XNOR2, AOI21 and OAI21, 2 inverters, 2 buffers, 2
+antenna diodes and its scan flop. Along the rest of the west strip
+``spare_c25`` (347 um), ``spare_c08`` (419 um) and ``spare_c00`` (559 um)
+are whole.
 
 ECO flow
 --------
@@ -952,8 +966,8 @@ the power grid are untouched.
 
 ``signoff/kaweah_rbn_eco1.toml`` includes the same locked limits as the base.
 Its ``[frozen]`` table starts from the base's signed-off database and keeps
-the base layers, ports, pins, outline and clock tree, with Metal1 to Metal5
-and their vias open to change. ``rtl`` compares with the patched RTL,
-``equiv`` with the patched RTL's own synthesis, and the bench is the patched
-bench. Goals on the ``[frozen]`` figures hold the ECO to zero cells added,
+the base layers, ports, pins, outline and clock tree, and it holds TopVia1
+to TopMetal2, so that only Metal1 to Metal5 and their vias may change.
+``rtl`` compares with the patched RTL, ``equiv`` with the patched RTL's own
+synthesis, and the bench is the patched bench. Goals on the ``[frozen]`` figures hold the ECO to zero cells added,
 removed, moved and resized.

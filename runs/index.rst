@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
-route-2, route-4 to route-7, route-7k, route-9, eco-1 and eco-4 are signoff's
+route-2, route-4 to route-7, route-7k, route-9, route-11, eco-1 and eco-4 are signoff's
 (extracted parasitics, worst hold over the corners). The cts rows are the
 flow's own estimates, route-3 gives the flow's repair on the global route,
 and eco-2, eco-3, route-8, eco-5 and eco-6 the flow's own extraction.
@@ -66,6 +66,8 @@ cts-19     clock tree  -1.09    -8.35    +0.05     n/a       n/a   562,923      
 place-18   placement   -0.24    -1.18    -0.31     n/a       n/a   523,523       27 reviewed spare clusters
 cts-20     clock tree  -1.13    -10.15   +0.05     n/a       n/a   559,893       tree on place-18
 route-10   route       -0.24    n/a      n/a       n/a       n/a   n/a           global repair, then ODB-0373 in antenna repair
+route-11   sign-off    +0.144   0.0      +0.038    0         0     566,303       base with spares, make signoff, SIGNOFF PASS
+route-11   ECO 1       +0.134   0.0      +0.038    n/a       0     566,303       padding ECO on 8 spares, SIGNOFF PASS, nothing frozen changed
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -91,8 +93,10 @@ Records
    route-8
    route-9
    spares-1
+   route-11
    release-1.0
    release-1.1
+   release-1.2
 
-.. image:: route-9.png
-   :alt: Final layout, run route-9
+.. image:: route-11.png
+   :alt: Final layout of the ECO level, run route-11

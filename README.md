@@ -9,64 +9,94 @@ tilted planes with four lanes, so that the backprojector on its east edge gets
 8,192 plane samples per view. A ring of per-view plane parameters in two
 256x64 SRAMs is refilled by packets in the input stream.
 
-![Final layout, run route-9](runs/route-9.png)
+![Final layout of the ECO level, run route-11](runs/route-11.png)
 
-The picture is the final database of run route-9: the four view-buffer
-macros around the central channel, the ring macros at the north and south
-edges with their words in the 80 um street between the columns, the input
-logic on the west and the lanes on the east.
+The picture is the final database of the ECO level in run route-11: the four
+view-buffer macros around the central channel, the ring macros at the north
+and south edges with their words in the 80 um street between the columns,
+the input logic on the west and the lanes on the east. The 27 spare-cell
+clusters are too small to see at this scale (doc/spec.rst, Spare cells).
+
+## Levels and releases
+
+The block has two levels, each with its own sign-off configuration.
+
+| Level | What it is | Configuration | Final database and GDS |
+|---|---|---|---|
+| `kaweah_rbn` | the base: the frozen RTL, laid out with spare cells | `signoff/kaweah_rbn.toml` | `build/pnr/7_eco.odb`, `build/pnr/8_final.gds` |
+| `kaweah_rbn_eco1` | the base with ECO 1, padding packets (opcode 0x00 sets no flag), made in the metal layers on eight spare gates | `signoff/kaweah_rbn_eco1.toml` | `build/eco1/pnr/1_eco1.odb`, `build/eco1/pnr/2_final.gds` |
+
+`make signoff` builds and signs off both. For one level alone, `make gds`
+and then `signoff run signoff/kaweah_rbn.toml` for the base, or `make
+eco1-gds eco1-synth` and then `signoff run signoff/kaweah_rbn_eco1.toml`
+for the ECO level, which needs the base's final database.
+
+| Release | Commit | Level handed off | Run |
+|---|---|---|---|
+| 1.0 | `9bb3b2a` | `kaweah_rbn`, without spares | route-7 (runs/route-7.rst) |
+| 1.1 | `9767fe9` | `kaweah_rbn`, without spares | route-9 (runs/route-9.rst) |
+| 1.2 | `ffbef9f` | `kaweah_rbn_eco1` | route-11 (runs/route-11.rst, runs/release-1.2.rst) |
+
+Release 1.2 adds the spare cells to the base layout and takes one
+functional change through them as a metal-only ECO. Its hand-off views come
+from the ECO level's database. The ports, pins, outline, clock tree and
+base layers are the base's, which sign-off's `frozen` check shows (no cell
+added, removed, moved or resized).
 
 ## Targets and results
 
-The design is **signed off** against the kit's own cell library. Run
-route-9 is `make signoff` from a clean checkout of commit `9767fe9`, release
-1.1: synthesis, the layout stages to the ECO stage's database, the GDS and
-the hand-off views, the whole `signoff run` in both modes at every corner,
-and the own checks. Sign-off read the kit's standard-cell and SRAM Liberty at
-every corner, the same files that synthesis and the layout read. It gave
-`SIGNOFF PASS` (28 checks passed; lock, frozen, rebuilt, levels, faults and
-record not applicable), and every own check passed and failed on its bad
-input (runs/route-9.rst). `signoff run --release` on the same checkout gave
-`SIGNOFF PASS` (runs/release-1.1.rst). `signoff/pending` is empty.
-`runs/signoff.csv` holds the run's recorded figures. Release 1.0 was commit
-`9bb3b2a`, run route-7 (runs/route-7.rst).
+Both levels are **signed off** against the kit's own cell library. Run
+route-11 is `make signoff` in a fresh clone, whose results all come from the
+files of commit `ffbef9f`: the base to GDS, `signoff run` on the base and on
+the ECO level in both modes at every corner, the hand-off views from the
+ECO's database, and the own checks of both levels. The run had to be
+restarted once and its last own checks re-run after two fixes to the ECO
+scripts, and runs/route-11.rst says exactly how. Sign-off gave `SIGNOFF
+PASS` on `kaweah_rbn` (28 checks passed) and on `kaweah_rbn_eco1` (29 passed,
+`frozen` among them), and every own check passed and failed on its bad
+input. `signoff/pending` is empty. `runs/signoff.csv` holds both levels'
+recorded figures.
 
-| Target (specification) | Limit | Measured | Source |
+| Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) |
 |---|---|---|---|
-| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | +0.049 ns, every endpoint met in both modes | route-9 |
-| Row-position loop, one cycle, no exception | slack >= 0 | met at sign-off; +0.51 to +0.62 ns at the four macros with the 5% derate, no delay cell on it (`make loop-slack`) | route-9 |
-| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.032 ns (fast corner, register into a view-buffer macro), met in both modes at every corner | route-9 |
-| Shift mode, 40 ns | slack >= 0 | met | route-9 |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | route-9 |
-| Clock slew at typical | 150 ps | 81 ps | route-9 |
-| Throughput | 4,096 cycles per view | 4,096 | bench, `+test=sustained_workload` |
-| Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | bench, all twelve runs |
-| Size | about 31,000 cells | 28,296 synthesized with buffers, 27,105 by the size check (LANES = 4) | route-9 |
-| Outline | 1.6:1 at 54% start utilization, fixed at RTL freeze | die 1,941.60 x 1,213.38 um (2,355,899 um2), core 1,881.12 x 1,175.58 um, 1.6002:1, 53.84% | `make measure-targets`, route-9 |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `make check-floorplan`, routing check |
-| Grid layers | Metal5 and TopMetal1 | Metal5 and TopMetal1 | `make check-floorplan` |
-| Static IR drop | 36 mV (3%) per rail | 1.10 mV (0.09%) on VDD, 1.07 mV (0.09%) on VSS, at 30.29 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | route-9 |
-| DRC, LVS | no marker, no mismatch | DRC passes (without the density rules, which are the chip's, see doc/integration.rst); LVS passes; the hand-off GDS is this GDS | route-9 |
-| Antennas | no violation | none | route-9 |
-| rtl and equivalence | every register shown equal | both pass; in rtl 363 of 11,058 compare points rest on 20,000 random cycles | route-9 |
-| Scan | full scan, eight chains | 3,083 flops in 8 chains of 385 and 386, shift simulated through every chain | `make scan-shift`, route-9 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, with the convex saturation excluded | route-9 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught by the bench; each of the three survivors fails a proof (`make formal-bad`, below) | route-9 |
-| Gate-level bench | every run on both netlists | passes | route-9 |
+| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns, 250 ps uncertainty, 5% derate, slack >= 0 | +0.144 ns, every endpoint met in both modes | +0.134 ns, the same path |
+| Row-position loop, one cycle, no exception | slack >= 0 | +0.434 to +0.592 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.434 to +0.593 ns |
+| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.038 ns (fast corner), met in both modes at every corner | +0.038 ns |
+| Shift mode, 40 ns | slack >= 0 | met | met |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | met |
+| Clock slew at typical | 150 ps | 119 ps, at a spare flop | 119 ps |
+| Throughput | 4,096 cycles per view | 4,096 | 4,096 |
+| Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | 16, spread 0 |
+| Size | about 31,000 cells | 28,296 synthesized with buffers, 27,105 by the size check (LANES = 4) | 28,283 and 27,080 for the patched RTL's own synthesis |
+| Outline | 1.6:1 at 54% start utilization, fixed at RTL freeze | die 1,941.60 x 1,213.38 um, core 1,881.12 x 1,175.58 um, 1.6002:1, 53.84% | the same |
+| Spare cells | (release 1.2) about 1 to 2% of the cell area | 27 clusters, 810 cells, 8,426 um2 (1.5%); utilization 61.19% with them, 60.81% without | 8 gates of cluster `spare_c17` used |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
+| Static IR drop | 36 mV (3%) per rail | 1.01 mV on VDD, 0.92 mV on VSS, at 30.43 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | the same, at 30.44 mW |
+| DRC, LVS | no marker, no mismatch | both pass, DRC without the density rules (doc/integration.rst) | both pass; the hand-off GDS is this GDS |
+| Antennas | no violation | none | none |
+| rtl and equivalence | every register shown equal | both pass; in rtl 362 of 11,058 compare points rest on 20,000 random cycles | both pass against the patched RTL; 361 points on random cycles |
+| Scan | full scan, eight chains | 3,083 flops in 8 chains of 385 and 386, shift simulated through every chain; the 27 spare flops are outside the chains | the same |
+| Coverage | 90% of lines and branches | 100%, with the convex saturation excluded | 100% |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; each of the three survivors fails a proof (`make formal-bad`) | 29 of 30 and 18 of 20, the same survivors |
+| Gate-level bench | every run on both netlists | passes | passes, on the patched bench |
 
-### Changes from release 1.0
+### Changes from release 1.1
 
-| Change | Why | Effect (route-9 against route-7) |
+| Change | Why | Effect (route-11 against route-9) |
 |---|---|---|
-| Sign-off reads the kit's cell Liberty (revision 0.1.4) and the kit's SRAM views at every corner (`signoff/kaweah_rbn.toml`) | the chip is timed with the kit's library and with the block's models, which come from it; release 1.0 was signed off with the flow platform's copy (0.1.3), about 0.2 ns faster on long paths | route-7's own database reads -0.064 ns with the kit's library (runs/route-8.rst) |
-| Registers that the tree builder left on branch nets get a leaf buffer (`flow/cts.tcl`) | twelve registers were clocked up to 0.35 ns early, the worst endpoint among them | sign-off's clock skew over all registers 0.475 to 0.323 ns at slow |
-| The wedge's 36 channel-product registers are clocked one buffer after their leaf | the products are a 12 by 17 bit multiply in one cycle, and the stage after them had 0.42 ns to spare | about 0.13 ns moved to the product stage |
-| The views hand over `8_final.gds` itself, without fill | DRC and LVS judged that file; fill is the chip's, and the block cannot meet the density rules on its own area (doc/integration.rst, GDS and fill) | `make views` checks the identity by SHA-256; the trial fill moved to `make density-trial` |
+| 27 spare-cell clusters are placed and fixed before global placement (`flow/spares.tcl`) | a logic fix found after the masks are made can then be taken in the metal layers | 8,426 um2 of spares; clock slew 81 to 119 ps and clock skew over all registers 0.323 to 0.424 ns, from the spare flops on the tree; wire length +3.4% |
+| The timing ECO sizes only, with 0.2 ns of margin (`flow/eco.tcl`) | pin swaps promised more than they kept once the nets were routed again (run eco-6) | setup +0.049 to +0.144 ns at the base, on the same path |
+| Antenna repair frees the dont_touch nets for its run | a diode on an `A_ADDR` net stopped the route stage (runs/spares-1.rst) | no effect on timing |
+| ECO 1, padding packets, as a metal-only change (`eco/`, `flow/eco1.tcl`, `signoff/kaweah_rbn_eco1.toml`) | a fetch unit pads a block of packets to a whole burst with zero packet words | the ECO level signs off with nothing frozen changed; its worst setup path is 10 ps slower |
+| The views come from the ECO level's database | it is the block that the chip takes | ports and pins unchanged (doc/integration.rst) |
 
-A region for the wedge at the west end of the channel was tried and taken
-out again, because the placer keeps other cells out of a region and the
-configuration and read-scheduler logic lost more than the wedge gained
-(runs/route-8.rst).
+Release 1.1 against 1.0 is in runs/release-1.1.rst and in the history of
+this file.
+
+In release 1.1, a region for the wedge at the west end of the channel was
+tried and taken out again, because the placer keeps other cells out of a
+region and the configuration and read-scheduler logic lost more than the
+wedge gained (runs/route-8.rst).
 
 The plan estimated about 31,000 cells. Trial synthesis of the complete RTL
 gave 24,834 cells with four lanes and 20,215 with two (runs/synthesis-size.rst),
@@ -82,7 +112,9 @@ values: the curvature and plane spacing are now held at the width that the
 ring gives them and sign-extended after the register, and the wedge's tag
 stages are packed arrays. Ports, latency and outputs are unchanged. The
 outline is fixed at the frozen netlist's figures (doc/spec.rst, Die size). Release 1.1 changes
-neither the RTL nor the testbench.
+neither the RTL nor the testbench, and release 1.2 leaves both as they are
+at the base level. The ECO level's change to the RTL, the model, the cases
+and the testbench is the patch `eco/padding.patch`, applied to a copy.
 
 ## Tools and commands
 
@@ -133,7 +165,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 - Mutant survivors. The mutant check runs only the bench, and the bench
   sees only the ports (the design check fails a bench that reaches inside the
-  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's and route-9's). Each breaks the
+  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's, route-9's and both levels of route-11). Each breaks the
   specification's gate or read table, and a proof in `formal/` fails on it
   (`make formal-bad`).
 
@@ -163,12 +195,19 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   the chip's bump positions, which the block does not know.
 - The scan chains have no lockup latches and ignore clock-gate domains; the
   shift simulation runs on the routed netlist with an ideal clock.
-- Setup margin is thin on one path class. The wedge's channel product
-  (`u_wedge.row_start` to `chan_product_1[16]`) has +0.049 ns, the next
-  endpoint +0.094 ns and all others more than 0.27 ns. Hold has +0.032 ns at
-  the fast corner into the view-buffer macros. An ECO of sizing alone with a
-  0.2 ns margin read +0.09 ns on the flow's extraction (run eco-6) but is
-  not in this release.
-- The ECO's pin swaps promise more than they keep on an extracted database
-  (route-8 expected +0.062 ns and read -0.06 ns after the new route), so the
-  ECO's own estimate is not trusted until its report on a new extraction.
+- Setup margin is thinnest on one path class. The wedge's channel product
+  (`u_wedge.row_start` to `chan_product_1[17]`) has +0.144 ns at the base
+  and +0.134 ns at the ECO level, the next endpoints +0.158 to +0.195 ns.
+  Hold has +0.038 ns at the fast corner. The timing ECO now sizes only, since
+  pin swaps promised more than they kept on a new extraction (runs/route-8.rst).
+- Spare cells. The spare flops are sinks of the clock tree and give the
+  run's worst clock slew (119 ps against 150 ps). No ECO has yet used a spare
+  flop, a spare antenna diode or a spare buffer, so those uses are untested.
+  The street between the columns has no rows and so no spares. The ECO's
+  incremental route also changed wires of 73 nets that it did not touch.
+- The ECO level's run (route-11) was not one `make signoff` in one piece:
+  it was restarted once and its last own checks re-run after two fixes to
+  the ECO scripts (runs/route-11.rst). The proofs in `formal/` were not run
+  on the patched RTL, which leaves the proved modules as they are.
+- The GDS identity check of the views compares with the GDS as it lies in
+  the build, not with a sum that sign-off recorded.
