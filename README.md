@@ -35,7 +35,7 @@ for the ECO level, which needs the base's final database.
 |---|---|---|---|
 | 1.0 | `9bb3b2a` | `kaweah_rbn`, without spares | route-7 (runs/route-7.rst) |
 | 1.1 | `9767fe9` | `kaweah_rbn`, without spares | route-9 (runs/route-9.rst) |
-| 1.2 | `ffbef9f` | `kaweah_rbn_eco1` | route-11 (runs/route-11.rst, runs/release-1.2.rst) |
+| 1.2 | `4657618` | `kaweah_rbn_eco1` | route-11 (runs/route-11.rst, runs/release-1.2.rst) |
 
 Release 1.2 adds the spare cells to the base layout and takes one
 functional change through them as a metal-only ECO. Its hand-off views come
@@ -45,17 +45,19 @@ added, removed, moved or resized).
 
 ## Targets and results
 
-Both levels are **signed off** against the kit's own cell library. Run
-route-11 is `make signoff` in a fresh clone, whose results all come from the
-files of commit `ffbef9f`: the base to GDS, `signoff run` on the base and on
+Both levels are **signed off** against the kit's own cell library. Release
+1.2 is commit `4657618`. Run route-11 is `make signoff` in a fresh clone,
+whose results all come from the files of commit `ffbef9f`, which differs
+from `4657618` only in the recorded figures: the base to GDS, `signoff run` on the base and on
 the ECO level in both modes at every corner, the hand-off views from the
 ECO's database, and the own checks of both levels. The run had to be
 restarted once and its last own checks re-run after two fixes to the ECO
 scripts, and runs/route-11.rst says exactly how. Sign-off gave `SIGNOFF
 PASS` on `kaweah_rbn` (28 checks passed) and on `kaweah_rbn_eco1` (29 passed,
 `frozen` among them), and every own check passed and failed on its bad
-input. `signoff/pending` is empty. `runs/signoff.csv` holds both levels'
-recorded figures.
+input. `signoff run --release` on both configurations of that clone at
+`4657618` gave `SIGNOFF PASS` (runs/release-1.2.rst). `signoff/pending` is
+empty. `runs/signoff.csv` holds both levels' recorded figures.
 
 | Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) |
 |---|---|---|---|
