@@ -13,10 +13,13 @@ timing budgets in the specification.
 Unless the text names another source, every figure below comes from
 ``make views integration-figures``, which writes its tables to
 ``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
-``chains.txt`` and ``density.txt``). The figures are from run route-9
-(commit ``9767fe9``, release 1.1), whose final database is the ECO stage's
-(``build/pnr/7_eco.odb``). The hand-off GDS is ``build/pnr/8_final.gds``,
-streamed from that database, without fill (see GDS and fill). When the
+``chains.txt`` and ``density.txt``). The figures are from run route-11
+(release 1.2), made from the ECO level's database
+(``build/eco1/pnr/1_eco1.odb``). The hand-off GDS is
+``build/eco1/pnr/2_final.gds``, streamed from that database, without fill
+(see GDS and fill). The ports, pins, supply straps and clock tree of the ECO
+level are the base's, so the pin, supply and chain tables are the same for
+both levels, and ECO 1 changed nothing at the ports. When the
 final database changes, the tables are made again and copied here as they
 stand.
 
@@ -98,8 +101,8 @@ The block draws nothing on TopVia2 or TopMetal2, so TopMetal2 belongs wholly
 to the chip. The chip's TopMetal2 straps run west to east across the block and
 must cross every one of the 50 straps, with TopVia2 cuts wherever a TopMetal2
 strap of a rail crosses a TopMetal1 strap of the same rail. The static IR drop
-that sign-off measured in run route-9 (1.10 mV on ``VDD`` and 1.07 mV on
-``VSS`` at 30.3 mW, typical corner) was computed with the supply applied at
+that sign-off measured in run route-11 (1.01 mV on ``VDD`` and 0.92 mV on
+``VSS`` at 30.4 mW, typical corner, at both levels) was computed with the supply applied at
 all 25 TopMetal1 pins of each rail. It holds only when the chip feeds every
 strap. The chip's own drop down to the straps adds to the block's, so the
 chip's budget for the supply must hold both.
@@ -131,20 +134,20 @@ reaches every scan flop) or launch an east or north output.
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
 ========================  ======  =====  ========  ======  =====  =====
-All registers and macros  slow    3089   1.658     2.199   1.903  0.309
-West input registers      slow    72     1.685     2.171   2.013  0.255
-East output registers     slow    69     1.761     2.044   1.922  0.052
-North output registers    slow    15     1.865     2.184   1.992  0.087
-Model's clock tree arcs   slow           1.745     2.178
-All registers and macros  fast    3089   0.718     0.965   0.835  0.138
-West input registers      fast    72     0.734     0.943   0.872  0.099
-East output registers     fast    69     0.767     0.907   0.844  0.030
-North output registers    fast    15     0.800     0.950   0.862  0.043
-Model's clock tree arcs   fast           0.756     0.957
+All registers and macros  slow    3116   1.555     2.211   1.885  0.424
+West input registers      slow    72     1.696     2.158   1.949  0.231
+East output registers     slow    70     1.582     2.077   1.937  0.276
+North output registers    slow    15     1.861     2.160   2.016  0.069
+Model's clock tree arcs   slow           1.618     2.160
+All registers and macros  fast    3116   0.664     0.937   0.811  0.169
+West input registers      fast    72     0.720     0.929   0.847  0.102
+East output registers     fast    70     0.675     0.902   0.840  0.126
+North output registers    fast    15     0.803     0.933   0.870  0.022
+Model's clock tree arcs   fast           0.695     0.928
 ========================  ======  =====  ========  ======  =====  =====
 
-All times are in ns. The ``clk`` pin presents 183 fF at the slow corner and
-157 fF at the fast corner (the models' pin capacitance), most of it the wire
+All times are in ns. The ``clk`` pin presents 138 fF at the slow corner and
+121 fF at the fast corner (the models' pin capacitance), most of it the wire
 from the west edge to the tree's first buffers in the core.
 
 Reset
@@ -210,18 +213,18 @@ port of the interface, in ns at the ``clk`` pin.
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
-``vf_data[63:0]``  slow    -0.350       -0.350       -0.191         0.979       0.979       1.125
-``vf_data[63:0]``  fast    -0.231       -0.231       -0.165         0.446       0.446       0.509
-``vf_valid``       slow    -0.139       -0.139       0.021          1.160       1.160       1.285
-``vf_valid``       fast    -0.207       -0.207       -0.142         0.563       0.563       0.615
-``vf_tag``         slow    0.172        0.172        0.347          0.673       0.672       0.821
-``vf_tag``         fast    -0.043       -0.043       0.036          0.346       0.346       0.409
-``rst_n``          slow    0.485        0.485        0.676          0.912       0.912       1.055
-``rst_n``          fast    0.059        0.059        0.136          0.425       0.425       0.486
-``scan_en``        slow    2.350        2.350        2.559          1.139       1.139       1.296
-``scan_en``        fast    0.907        0.907        0.993          0.499       0.499       0.569
-``scan_in[7:0]``   slow    -0.675       -0.675       -0.548         1.074       1.074       1.215
-``scan_in[7:0]``   fast    -0.324       -0.325       -0.270         0.485       0.485       0.545
+``vf_data[63:0]``  slow    -0.337       -0.337       -0.184         1.182       1.182       1.306
+``vf_data[63:0]``  fast    -0.222       -0.222       -0.158         0.580       0.580       0.633
+``vf_valid``       slow    0.585        0.585        0.788          0.657       0.657       0.810
+``vf_valid``       fast    0.091        0.091        0.172          0.348       0.347       0.412
+``vf_tag``         slow    0.208        0.208        0.392          0.719       0.719       0.874
+``vf_tag``         fast    -0.053       -0.053       0.021          0.362       0.361       0.426
+``rst_n``          slow    0.578        0.578        0.781          0.890       0.889       1.028
+``rst_n``          fast    0.090        0.090        0.172          0.414       0.414       0.474
+``scan_en``        slow    2.602        2.602        2.771          1.028       1.028       1.152
+``scan_en``        fast    1.022        1.022        1.093          0.539       0.539       0.591
+``scan_in[7:0]``   slow    -0.617       -0.617       -0.487         1.012       1.012       1.148
+``scan_in[7:0]``   fast    -0.284       -0.284       -0.229         0.468       0.468       0.527
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 
 The outputs are compared at the SDC's load. The model holds one delay for
@@ -231,21 +234,21 @@ the rising and falling edge and the ports of the interface.
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
-``bp_sample[63:0]``     slow    40    2.728      2.484      2.681      2.407      2.815        2.287
-``bp_sample[63:0]``     fast    40    1.172      1.080      1.152      1.037      1.209        0.985
-``bp_valid``            slow    40    2.636      2.585      2.596      2.514      2.726        2.388
-``bp_valid``            fast    40    1.125      1.105      1.107      1.066      1.163        1.013
-``bp_first``            slow    40    2.573      2.531      2.535      2.459      2.662        2.336
-``bp_first``            fast    40    1.106      1.089      1.088      1.049      1.143        0.996
-``scan_out[7:0]``       slow    10    3.645      2.446      3.642      2.401      3.824        2.281
-``scan_out[7:0]``       fast    10    1.452      1.064      1.449      1.034      1.522        0.982
-``st_error[5:0]``       slow    10    3.776      3.057      3.761      3.002      3.949        2.852
-``st_error[5:0]``       fast    10    1.503      1.309      1.497      1.275      1.572        1.211
-``st_ring_count[8:0]``  slow    10    4.071      3.047      4.056      2.983      4.259        2.834
-``st_ring_count[8:0]``  fast    10    1.614      1.299      1.608      1.261      1.689        1.198
+``bp_sample[63:0]``     slow    40    2.718      2.513      2.670      2.433      2.804        2.312
+``bp_sample[63:0]``     fast    40    1.153      1.085      1.132      1.042      1.189        0.990
+``bp_valid``            slow    40    2.644      2.597      2.604      2.523      2.734        2.397
+``bp_valid``            fast    40    1.127      1.108      1.109      1.068      1.164        1.014
+``bp_first``            slow    40    2.636      2.588      2.594      2.513      2.724        2.387
+``bp_first``            fast    40    1.125      1.106      1.106      1.065      1.161        1.012
+``scan_out[7:0]``       slow    10    2.937      2.337      2.935      2.277      3.082        2.163
+``scan_out[7:0]``       fast    10    1.220      0.990      1.218      0.953      1.279        0.905
+``st_error[5:0]``       slow    10    4.229      3.277      4.214      3.227      4.425        3.065
+``st_error[5:0]``       fast    10    1.663      1.329      1.658      1.299      1.741        1.234
+``st_ring_count[8:0]``  slow    10    3.360      3.107      3.349      3.038      3.516        2.886
+``st_ring_count[8:0]``  fast    10    1.423      1.321      1.418      1.289      1.489        1.224
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 
-In run route-9 the input arcs equal the block's own timing without the
+In run route-11 the input arcs equal the block's own timing without the
 derate to within 1 ps, and the output arcs lie up to 0.05 ns above the
 block's latest path, so they are safe for setup. Two things are missing from
 the models, and the chip must cover them:
@@ -257,12 +260,12 @@ the models, and the chip must cover them:
   path. The last column gives how much sooner the block's earliest output
   can be, derate included.
 
-==========  ===========  ==========  =============  ===============
-Corner      Input setup  Input hold  Output latest  Output earliest
-==========  ===========  ==========  =============  ===============
-slow        0.209        0.157       0.188          0.213
-fast        0.087        0.070       0.075          0.102
-==========  ===========  ==========  =============  ===============
+======  ===========  ==========  =============  ===============
+Corner  Input setup  Input hold  Output latest  Output earliest
+======  ===========  ==========  =============  ===============
+slow    0.203        0.154       0.196          0.221
+fast    0.081        0.065       0.077          0.097
+======  ===========  ==========  =============  ===============
 
 The chip either adds these margins (in ns, worst interface) to its checks
 against the model or derates the model's arcs by at least as much. The
@@ -315,12 +318,12 @@ GDS and fill
 ============
 
 The hand-off GDS ``kaweah_rbn.gds`` is a byte-for-byte copy of
-``build/pnr/8_final.gds``, the GDS that passed the kit's DRC (without the
-density rules) and LVS at sign-off in run route-9. It holds no fill on any
+``build/eco1/pnr/2_final.gds``, the ECO level's GDS that passed the kit's
+DRC (without the density rules) and LVS at sign-off in run route-11. It holds no fill on any
 layer. ``make check-views`` compares the SHA-256 sums of the two files and
 fails when they differ, so a stale or edited copy cannot be handed off in
 place of the file that sign-off reads (``files.gds`` in
-``signoff/kaweah_rbn.toml``).
+``signoff/kaweah_rbn_eco1.toml``).
 
 Fill is the chip's. The kit's density rules are judged on the die, as a
 global minimum and maximum over the whole chip and as limits in every 800 um
@@ -335,31 +338,31 @@ the global minimum of 35%, and Metal2 reaches only 22.4% in its lowest
 window against 25%.
 
 For planning the chip's fill, ``make density-trial`` (a step of
-``make integration-figures``) fills ``8_final.gds`` with the kit's fill
+``make integration-figures``) fills the hand-off GDS with the kit's fill
 procedures into ``build/pnr/views/trial/kaweah_rbn_trial_fill.gds`` and
 measures it with ``scripts/gds_density.py`` into ``density.txt``. The trial
 fills the die less a 3 um margin, puts no Activ, GatPoly or Metal1 to Metal4
 fill over the SRAM macros (which carry their own density), and draws nothing
-on TopMetal2. On route-9's GDS it took 30 minutes on one thread, beside
-sign-off's release run. Its GDS is not a view and has not been through DRC.
+on TopMetal2. On route-11's GDS it took about 30 minutes on one thread, beside
+sign-off's release runs. Its GDS is not a view and has not been through DRC.
 
 The table gives each layer's density over the block's die, as drawn and
 after the trial fill, and the lowest and highest density after the trial
 fill in 800 um windows stepped by 400 um and cut at the die edge. The
-figures are from run route-9. The limits are those of the SG13G2
+figures are from run route-11. The limits are those of the SG13G2
 Layout Rules (sections 5.6, 5.9, 5.16 to 5.18 and 5.22), which give no
 window limit for GatPoly or TopMetal1.
 
 =========  =====  ===========  ===========  =============  ==============  ===========
 Layer      Drawn  Filled       Global rule  Lowest window  Highest window  Window rule
 =========  =====  ===========  ===========  =============  ==============  ===========
-Activ      30.7%  34.0%        35 to 55%    32.4%          35.6%           25 to 65%
-GatPoly    20.8%  22.8%        15% min.     21.4%          24.3%           none
-Metal1     26.2%  30.0%        35 to 60%    28.4%          34.1%           25 to 75%
+Activ      30.8%  34.0%        35 to 55%    32.4%          35.7%           25 to 65%
+GatPoly    20.7%  22.7%        15% min.     21.3%          24.2%           none
+Metal1     26.3%  30.1%        35 to 60%    28.5%          34.1%           25 to 75%
 Metal2     17.0%  27.6%        35 to 60%    22.4%          35.7%           25 to 75%
-Metal3     19.9%  28.8%        35 to 60%    25.2%          35.7%           25 to 75%
-Metal4     19.2%  29.9%        35 to 60%    25.3%          39.2%           25 to 75%
-Metal5     10.9%  28.3%        35 to 60%    25.6%          31.8%           25 to 75%
+Metal3     20.1%  28.9%        35 to 60%    25.4%          35.6%           25 to 75%
+Metal4     19.4%  29.8%        35 to 60%    25.1%          39.2%           25 to 75%
+Metal5     11.2%  28.1%        35 to 60%    25.3%          31.9%           25 to 75%
 TopMetal1  5.5%   32.3%        25 to 70%    31.8%          33.1%           none
 =========  =====  ===========  ===========  =============  ==============  ===========
 
@@ -473,15 +476,16 @@ timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
 ``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
 handed off.
 
-In run route-9, ``make views`` took 2 minutes beside sign-off. Every check
-of ``make check-views`` passed, the GDS check with this line::
+In run route-11, ``make views`` ran from the ECO level's database beside its
+sign-off. Every check of ``make check-views`` passed, the GDS check with this
+line::
 
-   pass  signed-off GDS: sha256 2384b847fbc285330feebec01db4135cb1564fc76e536d0a47a3f1f659db551f, the same as build/pnr/8_final.gds
+   pass  signed-off GDS: sha256 f9fd3a9fdcc8fb5385bd356b5d8c41e39db63422a5d864c4a78e145bbdd932b4, the same as build/eco1/pnr/2_final.gds
 
 ``make check-views-bad`` on the same views saw each check fail on its fault,
 with these lines among others (the sums are shortened here)::
 
-   FAIL  signed-off GDS: sha256 dc121c38... of build/checks/bad/extra_shape.gds differs from 2384b847... of build/pnr/8_final.gds
+   FAIL  signed-off GDS: sha256 f49ee3c3... of build/checks/bad/extra_shape.gds differs from f9fd3a9f... of build/eco1/pnr/2_final.gds
    FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
    FAIL  lef gate area: vf_data[0]
    FAIL  spef slow capacitance unit: *C_UNIT 1 PF, 1.12 PF wanted
@@ -495,7 +499,7 @@ What was not checked:
 
 * The density rules. Sign-off's DRC leaves them out, and they can only be
   met on the chip. The trial-filled GDS was not run through DRC or LVS.
-* The GDS identity check compares the view with ``8_final.gds`` as it lies
+* The GDS identity check compares the view with the ECO level's GDS as it lies
   in the build, not with a sum that sign-off recorded, so a GDS rebuilt after
   sign-off and copied again would pass it.
 * The antenna values were not compared with a second tool, and the chip's
