@@ -799,7 +799,10 @@ cell area of 557,378 um2. Every input is tied low through the cluster's own
 ``sg13g2_tielo`` cells, and every output is open. The spare gates, the tie
 cells and their nets are marked dont_touch, so that repair and resizing leave
 them alone. The spare flops are not marked, since the tree builder stops on a
-dont_touch flop.
+dont_touch flop. Sign-off's structure check counts neither their open
+outputs nor their tied inputs, so they need no ``[[allow]]`` entry, and the
+equivalence checks leave out the spare flops, on which no output depends
+(run route-11).
 
 The spare flops' clock pins are on the clock tree. A flop whose clock pin is
 tied shows up as an unclocked register in the timing checks, and an ECO that
