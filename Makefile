@@ -99,7 +99,7 @@ signoff:
 	  status=0; $(MAKE) --no-print-directory base-signoff || status=1; wait $$grade || status=1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/signoff_g125.out; \
 	  $(MAKE) --no-print-directory own-checks own-checks-bad loop-slack eco1-checks check-views-bad \
-	    g125-checks g125-checks-bad || status=1; \
+	    g125-checks g125-checks-bad manifest manifest-bad || status=1; \
 	  exit $$status
 
 base-signoff: $(FINAL_GDS)
@@ -190,6 +190,42 @@ check-views-bad:
 	sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $(VIEW_DIR)/kaweah_rbn_slow.spef >$(CHECKS_DIR)/bad/unscaled.spef
 	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --spef-slow $(CHECKS_DIR)/bad/unscaled.spef,spef_unscaled,FAIL  spef slow capacitance unit)
 	$(call must_fail,python3 scripts/check_views.py $(VIEW_DIR) --lib-fast $(VIEW_DIR)/kaweah_rbn_slow.lib,lib_fast_from_slow,FAIL  lib corners differ)
+
+# Hand-off manifest: SHA-256 of each level's hand-off views, and each
+# handed-off GDS held to the sum that sign-off recorded for the GDS it judged.
+# The base's views are the ECO level's (make views), so the base has none of
+# its own. MANIFEST_RELEASE=1 adds the --release runs' reports (make release).
+MANIFEST := build/manifest.txt
+RELEASE_OUT := build/signoff-release
+RELEASE_JOBS ?= 4
+manifest_reports = build/signoff/$(1)/report.json $(if $(MANIFEST_RELEASE),$(RELEASE_OUT)/$(1)/report.json)
+MANIFEST_LEVELS = --level kaweah_rbn $(CONFIG) - $(call manifest_reports,kaweah_rbn) \
+  --level kaweah_rbn_eco1 $(ECO1_CONFIG) $(VIEW_DIR) $(call manifest_reports,kaweah_rbn_eco1) \
+  --level kaweah_rbn_125mhz $(G125_CONFIG) $(G125_VIEWS) $(call manifest_reports,kaweah_rbn_125mhz)
+
+.PHONY: manifest manifest-bad release
+
+manifest:
+	python3 scripts/handoff_manifest.py -o $(MANIFEST) $(MANIFEST_LEVELS) | grep -E '^(PASS|FAIL)'; exit $${PIPESTATUS[0]}
+
+# The ECO level's view folder with the base's GDS in place of its own
+manifest-bad:
+	@rm -rf $(CHECKS_DIR)/bad/views_other_gds && mkdir -p $(CHECKS_DIR)/bad/views_other_gds
+	for view in $(VIEW_DIR)/*; do ln -s $(abspath $$view) $(CHECKS_DIR)/bad/views_other_gds/; done
+	ln -sfn $(abspath $(FINAL_GDS)) $(CHECKS_DIR)/bad/views_other_gds/kaweah_rbn.gds
+	$(call must_fail,python3 scripts/handoff_manifest.py -o $(CHECKS_DIR)/bad/manifest.txt --level kaweah_rbn_eco1 $(ECO1_CONFIG) $(CHECKS_DIR)/bad/views_other_gds build/signoff/kaweah_rbn_eco1/report.json,manifest_other_gds,FAIL  kaweah_rbn_eco1: handed-off GDS .* is not the GDS that sign-off judged)
+
+# The release runs of all three levels side by side, then the manifest with
+# their reports too
+release:
+	@mkdir -p $(SIGNOFF_LOGS)
+	status=0; pids=; for config in $(CONFIG) $(ECO1_CONFIG) $(G125_CONFIG); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --release -j $(RELEASE_JOBS) --out $(RELEASE_OUT)/$$name >$(SIGNOFF_LOGS)/release_$$name.out 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	  tail -q -n 1 $(SIGNOFF_LOGS)/release_*.out; \
+	  $(MAKE) --no-print-directory manifest MANIFEST_RELEASE=1 || status=1; exit $$status
 
 # Density after a trial fill of the final GDS by the kit's fill procedures,
 # about half an hour on one thread. The filled GDS serves only the chip's
