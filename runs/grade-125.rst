@@ -189,3 +189,7 @@ about 7.66 ns (130 MHz).
    SIGNOFF PASS kaweah_rbn_125mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
    figures: synth_cells=28391 cell_area_um2=5.7045e+05 wire_length_um=2.1295e+06 power_mw=32.561
             period_ns=8 setup_slack_ns=0.17939 hold_slack_ns=0.030837
+
+Run route-13 (runs/route-13.rst), the clean ``make signoff`` of release
+1.3, built the grade from the start with the ECO's slew repair and gave
+grade-4's final DEF line for line and its figures.

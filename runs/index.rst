@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
-route-2, route-4 to route-7, route-7k, route-9, route-11, route-12, eco-1, eco-4, grade-0, grade-4 and grade-1's sign-off row are signoff's
+route-2, route-4 to route-7, route-7k, route-9, route-11, route-12, route-13, eco-1, eco-4, grade-0, grade-4 and grade-1's sign-off row are signoff's
 (extracted parasitics, worst hold over the corners). The cts rows are the
 flow's own estimates, route-3 gives the flow's repair on the global route,
 and eco-2, eco-3, route-8, eco-5 and eco-6 the flow's own extraction.
@@ -84,6 +84,9 @@ route-12   sign-off    +0.144   0.0      +0.038    0         0     566,303      
 route-12   ECO 1       +0.134   0.0      +0.038    n/a       0     566,303       ECO level, SIGNOFF PASS
 route-12   sign-off    +0.179   0.0      +0.031    0         0     570,436       grade, SIGNOFF FAIL: 2 ring-macro inputs over the slew limit
 grade-4    sign-off    +0.179   0.0      +0.031    0         0     570,447       route-12's grade, ECO with slew repair, SIGNOFF PASS
+route-13   sign-off    +0.144   0.0      +0.038    0         0     566,303       base, release 1.3 run, SIGNOFF PASS, route-11's DEF
+route-13   ECO 1       +0.134   0.0      +0.038    n/a       0     566,303       ECO level, release 1.3 run, SIGNOFF PASS
+route-13   sign-off    +0.179   0.0      +0.031    0         0     570,447       grade, release 1.3 run, SIGNOFF PASS, grade-4's DEF
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -115,7 +118,8 @@ Records
    release-1.2
    grade-125
    route-12
+   route-13
    release-1.3
 
-.. image:: route-11.png
-   :alt: Final layout of the ECO level, run route-11
+.. image:: route-13.png
+   :alt: Final layout of the ECO level, run route-13

@@ -91,3 +91,7 @@ Electrical              met          met          2 slew pins  met
 
 Grade-4 gave ``SIGNOFF PASS kaweah_rbn_125mhz: 30 passed; not applicable:
 frozen, rebuilt, levels, faults`` (lock included, in the working tree).
+
+Release 1.3 was then made again as one clean run of one commit, route-13
+(runs/route-13.rst), which gave route-12's base and ECO level and grade-4's
+grade line for line.

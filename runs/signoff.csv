@@ -16,19 +16,19 @@ kaweah_rbn,timed_endpoints,16499
 kaweah_rbn,wire_length_um,2.14388e+06
 kaweah_rbn_125mhz,bench_latency_cycles,16
 kaweah_rbn_125mhz,bench_view_cycles,4096
-kaweah_rbn_125mhz,cell_area_um2,570436
+kaweah_rbn_125mhz,cell_area_um2,570447
 kaweah_rbn_125mhz,core_area_um2,2.21141e+06
 kaweah_rbn_125mhz,die_area_um2,2.3559e+06
 kaweah_rbn_125mhz,excepted_endpoints,0
 kaweah_rbn_125mhz,exceptions,1
-kaweah_rbn_125mhz,hold_slack_ns,0.030836
+kaweah_rbn_125mhz,hold_slack_ns,0.030837
 kaweah_rbn_125mhz,latency_spread_cycles,0
 kaweah_rbn_125mhz,period_ns,8
-kaweah_rbn_125mhz,power_mw,32.5607
+kaweah_rbn_125mhz,power_mw,32.5608
 kaweah_rbn_125mhz,setup_slack_ns,0.179389
 kaweah_rbn_125mhz,synth_cells,28391
 kaweah_rbn_125mhz,timed_endpoints,16499
-kaweah_rbn_125mhz,wire_length_um,2.12942e+06
+kaweah_rbn_125mhz,wire_length_um,2.1295e+06
 kaweah_rbn_eco1,bench_latency_cycles,16
 kaweah_rbn_eco1,bench_view_cycles,4096
 kaweah_rbn_eco1,cell_area_um2,566303
