@@ -384,3 +384,20 @@ came with a case, and the plan was changed for each.
      - low
      - The plan names it.
      - ``outputs`` in ``make path-classes`` on the grade
+
+Outcome in the release run
+--------------------------
+
+In run route-13, the clean ``make signoff`` of release 1.3
+(runs/route-13.rst), the tests named above gave, at the slow corner on
+sign-off's extraction of the grade: loop slack +0.337, +0.514, +0.362 and
++0.408 ns and read slack +0.452, +0.360, +0.373 and +0.412 ns at
+``u_sram_a_even``, ``a_odd``, ``b_even`` and ``b_odd``; into the ring
+macros +0.527 ns (``a``) and +0.344 ns (``b``), their reads +0.287 and
++0.259 ns; the wedge's channel products +0.179 ns, its weight recurrences
++0.493 ns, the plane sequencer +0.205 ns and the lanes +0.249 ns; inputs
++1.546 ns and outputs +1.353 ns (``make path-classes`` on the grade). The
+drop-in check passed (mean clock-tree arc +0.013 ns slow and +0.015 ns
+fast against the base, spread narrower), scan shift passed through all
+eight re-stitched chains, and hold was +0.031 ns at the fast corner. These
+equal run grade-4's.

@@ -13,11 +13,13 @@ timing budgets in the specification.
 Unless the text names another source, every figure below comes from
 ``make views integration-figures``, which writes its tables to
 ``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
-``chains.txt`` and ``density.txt``). The figures are from run route-11
-(release 1.2), made from the ECO level's database
+``chains.txt`` and ``density.txt``). The figures are from run route-13
+(release 1.3), made from the ECO level's database
 (``build/eco1/pnr/1_eco1.odb``). The hand-off GDS is
 ``build/eco1/pnr/2_final.gds``, streamed from that database, without fill
-(see GDS and fill). The ports, pins, supply straps and clock tree of the ECO
+(see GDS and fill). Route-13's tables equal route-11's (release 1.2) line for
+line but for their header lines, which name the database's time and commit.
+The ports, pins, supply straps and clock tree of the ECO
 level are the base's, so the pin, supply and chain tables are the same for
 both levels, and ECO 1 changed nothing at the ports. When the
 final database changes, the tables are made again and copied here as they
@@ -101,7 +103,7 @@ The block draws nothing on TopVia2 or TopMetal2, so TopMetal2 belongs wholly
 to the chip. The chip's TopMetal2 straps run west to east across the block and
 must cross every one of the 50 straps, with TopVia2 cuts wherever a TopMetal2
 strap of a rail crosses a TopMetal1 strap of the same rail. The static IR drop
-that sign-off measured in run route-11 (1.01 mV on ``VDD`` and 0.92 mV on
+that sign-off measured in runs route-11 and route-13 (1.01 mV on ``VDD`` and 0.92 mV on
 ``VSS`` at 30.4 mW, typical corner, at both levels) was computed with the supply applied at
 all 25 TopMetal1 pins of each rail. It holds only when the chip feeds every
 strap. The chip's own drop down to the straps adds to the block's, so the
@@ -248,7 +250,7 @@ Ports                   Corner  Load  Model max  Model min  Block max  Block min
 ``st_ring_count[8:0]``  fast    10    1.423      1.321      1.418      1.289      1.489        1.224
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 
-In run route-11 the input arcs equal the block's own timing without the
+In runs route-11 and route-13 the input arcs equal the block's own timing without the
 derate to within 1 ps, and the output arcs lie up to 0.05 ns above the
 block's latest path, so they are safe for setup. Two things are missing from
 the models, and the chip must cover them:
@@ -319,11 +321,18 @@ GDS and fill
 
 The hand-off GDS ``kaweah_rbn.gds`` is a byte-for-byte copy of
 ``build/eco1/pnr/2_final.gds``, the ECO level's GDS that passed the kit's
-DRC (without the density rules) and LVS at sign-off in run route-11. It holds no fill on any
-layer. ``make check-views`` compares the SHA-256 sums of the two files and
-fails when they differ, so a stale or edited copy cannot be handed off in
-place of the file that sign-off reads (``files.gds`` in
-``signoff/kaweah_rbn_eco1.toml``).
+DRC (without the density rules) and LVS at sign-off in runs route-11 and
+route-13. It holds no fill on any layer. ``make check-views`` compares the
+SHA-256 sums of the two files and fails when they differ, so a stale or
+edited copy cannot be handed off in place of the file that sign-off reads
+(``files.gds`` in ``signoff/kaweah_rbn_eco1.toml``). ``make manifest``
+(``scripts/handoff_manifest.py``) goes further: it holds each level's
+handed-off GDS to the SHA-256 that sign-off recorded in its report for the
+GDS it judged, in the record run and in the ``--release`` run, and lists the
+sums of every hand-off view in ``build/manifest.txt``. So a GDS rebuilt
+after sign-off and copied again fails it. ``make manifest-bad`` gives it the
+ECO level's views with the base's GDS, which it must fail. Release 1.3's
+manifest is ``runs/manifest-1.3.txt``.
 
 Fill is the chip's. The kit's density rules are judged on the die, as a
 global minimum and maximum over the whole chip and as limits in every 800 um
@@ -343,13 +352,13 @@ procedures into ``build/pnr/views/trial/kaweah_rbn_trial_fill.gds`` and
 measures it with ``scripts/gds_density.py`` into ``density.txt``. The trial
 fills the die less a 3 um margin, puts no Activ, GatPoly or Metal1 to Metal4
 fill over the SRAM macros (which carry their own density), and draws nothing
-on TopMetal2. On route-11's GDS it took about 30 minutes on one thread, beside
+on TopMetal2. On route-13's GDS the fill and the measurement took 39 minutes on one thread, beside
 sign-off's release runs. Its GDS is not a view and has not been through DRC.
 
 The table gives each layer's density over the block's die, as drawn and
 after the trial fill, and the lowest and highest density after the trial
 fill in 800 um windows stepped by 400 um and cut at the die edge. The
-figures are from run route-11. The limits are those of the SG13G2
+figures are from run route-13, and equal route-11's. The limits are those of the SG13G2
 Layout Rules (sections 5.6, 5.9, 5.16 to 5.18 and 5.22), which give no
 window limit for GatPoly or TopMetal1.
 
@@ -425,9 +434,10 @@ runs the grade's clock at 8.0 ns with the same port budgets in ns.
 The grade's tree comes from the same script as the base's, with the same
 mean insertion delay within 13 ps at the slow corner and 15 ps at the fast
 one, and a narrower spread, so the chip's clock balance holds. The figures
-below come from ``make g125-figures`` on the signed-off grade (run
-grade-4). On route-12's grade they were the same but for one latest
-arrival, 1 ps earlier.
+below come from ``make g125-figures`` on the signed-off grade of run
+route-13, and equal run grade-4's line for line. On route-12's grade, before
+the ECO's slew repair, they were the same but for one latest arrival, 1 ps
+earlier.
 
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
@@ -539,16 +549,21 @@ timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
 ``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
 handed off.
 
-In run route-11, ``make views`` ran from the ECO level's database beside its
+In run route-13, ``make views`` ran from the ECO level's database beside its
 sign-off. Every check of ``make check-views`` passed, the GDS check with this
 line::
 
-   pass  signed-off GDS: sha256 f9fd3a9fdcc8fb5385bd356b5d8c41e39db63422a5d864c4a78e145bbdd932b4, the same as build/eco1/pnr/2_final.gds
+   pass  signed-off GDS: sha256 b645ab3cd3cab79a9d7d5c7d85c3b1ae51021e06e784c7d33600ce38799fe8df, the same as build/eco1/pnr/2_final.gds
+
+The sum is that of the GDS that both sign-off runs of the ECO level judged
+(``runs/manifest-1.3.txt``). Route-11's GDS had another sum
+(``f9fd3a9f...``) though its records are the same: the GDS writer stamps
+each file with the time it was written.
 
 ``make check-views-bad`` on the same views saw each check fail on its fault,
 with these lines among others (the sums are shortened here)::
 
-   FAIL  signed-off GDS: sha256 f49ee3c3... of build/checks/bad/extra_shape.gds differs from f9fd3a9f... of build/eco1/pnr/2_final.gds
+   FAIL  signed-off GDS: sha256 9c14ba82... of build/checks/bad/extra_shape.gds differs from b645ab3c... of build/eco1/pnr/2_final.gds
    FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
    FAIL  lef gate area: vf_data[0]
    FAIL  spef slow capacitance unit: *C_UNIT 1 PF, 1.12 PF wanted
@@ -562,9 +577,9 @@ What was not checked:
 
 * The density rules. Sign-off's DRC leaves them out, and they can only be
   met on the chip. The trial-filled GDS was not run through DRC or LVS.
-* The GDS identity check compares the view with the ECO level's GDS as it lies
-  in the build, not with a sum that sign-off recorded, so a GDS rebuilt after
-  sign-off and copied again would pass it.
+* ``make check-views`` compares the view GDS with the ECO level's GDS as it
+  lies in the build; the sum that sign-off recorded is held by ``make
+  manifest`` instead (see GDS and fill).
 * The antenna values were not compared with a second tool, and the chip's
   router has not read them.
 * The SPEF was made with sign-off's extraction settings but was not compared

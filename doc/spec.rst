@@ -789,7 +789,7 @@ are kept free. The clusters are placed and fixed after the capture registers
 and before global placement, so the placer works around them. Their names
 start with ``spare_``, and the ECO scripts find them by that prefix.
 
-This gives 27 clusters (run route-11): eight along each edge of the central
+This gives 27 clusters (runs route-11 and route-13): eight along each edge of the central
 channel, seven across its middle, where the loop regions moved one point
 aside and merged another with its neighbour, and two in each of the west and
 east strips beside the macro rows. The channel's west end, where the input
@@ -802,7 +802,7 @@ them alone. The spare flops are not marked, since the tree builder stops on a
 dont_touch flop. Sign-off's structure check counts neither their open
 outputs nor their tied inputs, so they need no ``[[allow]]`` entry, and the
 equivalence checks leave out the spare flops, on which no output depends
-(run route-11).
+(runs route-11 and route-13).
 
 The spare flops' clock pins are on the clock tree. A flop whose clock pin is
 tied shows up as an unclocked register in the timing checks, and an ECO that
@@ -941,7 +941,7 @@ Spare              Inputs                                Output
 
 The ECO takes the cluster nearest to the centroid of the nine registers
 that has the gates free. Those registers sit in the west strip and the west
-end of the central channel, and in run route-11 the ECO took ``spare_c17``,
+end of the central channel, and in runs route-11 and route-13 the ECO took ``spare_c17``,
 164 um from their centroid, at the north edge of the channel's west end.
 Each opcode net grew from 66 to 147 um to 203 to 256 um, and the new D net
 runs 152 um. The flag register has a whole cycle for the four gates, and
@@ -984,6 +984,11 @@ corner. At 4,096 cycles per view it takes up to 30,518 views/s, so with the
 same 10% kept for turnaround and packets it serves a gantry peak of about
 27,700 views/s. The level is ``kaweah_rbn_125mhz``, and its limits are the
 specification's limits for the block with the functional clock at 8.0 ns.
+
+The plan below was derived from run route-11's base, timed at 8.0 ns (run
+grade-0). Run route-13, which made release 1.3, built the same base line
+for line, so route-11's figures here are also route-13's; the grade's own
+results are route-13's (runs/route-13.rst, runs/grade-125.rst).
 
 What changes and what stays
 ---------------------------

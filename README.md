@@ -9,19 +9,18 @@ tilted planes with four lanes, so that the backprojector on its east edge gets
 8,192 plane samples per view. A ring of per-view plane parameters in two
 256x64 SRAMs is refilled by packets in the input stream.
 
-![Final layout of the ECO level, run route-11](runs/route-11.png)
+![Final layout of the ECO level, run route-13](runs/route-13.png)
 
-The picture is the final database of the ECO level in run route-11: the four
+The picture is the final database of the ECO level in run route-13: the four
 view-buffer macros around the central channel, the ring macros at the north
 and south edges with their words in the 80 um street between the columns,
 the input logic on the west and the lanes on the east. The 27 spare-cell
 clusters are too small to see at this scale (doc/spec.rst, Spare cells).
 
-![Final layout of the 125 MHz grade, run route-12](runs/route-12-g125.png)
+![Final layout of the 125 MHz grade, run route-13](runs/route-13-g125.png)
 
-The 125 MHz grade of run route-12, before grade-4's upsizing of two
-buffers: the same outline, macros and straps, with the logic placed and
-routed again at 8.0 ns.
+The 125 MHz grade in run route-13: the same outline, macros and straps, with
+the logic placed and routed again at 8.0 ns.
 
 ## Levels and releases
 
@@ -44,7 +43,7 @@ g125-signoff` for the grade.
 | 1.0 | `9bb3b2a` | `kaweah_rbn`, without spares | route-7 (runs/route-7.rst) |
 | 1.1 | `9767fe9` | `kaweah_rbn`, without spares | route-9 (runs/route-9.rst) |
 | 1.2 | `4657618` | `kaweah_rbn_eco1` | route-11 (runs/route-11.rst, runs/release-1.2.rst) |
-| 1.3 | see runs/release-1.3.rst | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz | route-12 and grade-4 (runs/route-12.rst, runs/grade-125.rst) |
+| 1.3 | `384286d` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz | route-13 (runs/route-13.rst, runs/release-1.3.rst) |
 
 Release 1.3 adds the 125 MHz grade, with ECO 1 in its RTL, on the base's
 outline and pins; the base and the ECO level are built again exactly as in
@@ -56,38 +55,39 @@ added, removed, moved or resized).
 
 ## Targets and results
 
-Release 1.3 rests on run route-12 (runs/route-12.rst): `make signoff` in a
-fresh clone, in one uninterrupted run that built the base and the grade to
-GDS, signed off all three levels side by side and ran every level's own
-checks. The clone was moved forward twice while the run went on, each time
-before any step read the changed lines (a folder for the grade's views and
-the drop-in check's criterion), so it is not a clean run of one commit. It
-gave `SIGNOFF PASS` on `kaweah_rbn` (28 checks) and on `kaweah_rbn_eco1`,
-and on the grade every check passed but `electrical`: two ring-macro inputs
-had 0.626 and 0.618 ns of slew against 0.595. The timing ECO now upsizes
-their drivers (`ea266da`), and that stage run again on route-12's routed
-grade, with its GDS, gave `SIGNOFF PASS` on `kaweah_rbn_125mhz` (run
-grade-4, runs/grade-125.rst). `signoff run --release` passed on the base
-and the ECO level of route-12's clone (runs/release-1.3.rst); the grade's
-release run was not made. `signoff/pending` is empty.
+Release 1.3 is commit `384286d` and rests on run route-13
+(runs/route-13.rst): `make signoff` in a fresh clone of that commit with an
+empty `build/`, in one piece from 02:37 to 05:54 UTC on 2026-12-26, with
+each layout at four threads and each sign-off run at five jobs. It built
+the base and the grade to GDS, signed off all three levels side by side and
+ran every level's own checks and the hand-off manifest. Nothing in the
+clone was changed while it ran. It gave `SIGNOFF PASS` on `kaweah_rbn` (28
+checks), `kaweah_rbn_eco1` (29) and `kaweah_rbn_125mhz` (28); every own
+check passed, and each of the 23 bad cases failed as it must. `make
+release` in the same clone then gave `SIGNOFF PASS` with `--release` on all
+three levels (29, 30 and 29 checks, `record` included), and the manifest
+(runs/manifest-1.3.txt) shows that each handed-off GDS is the GDS that
+sign-off judged (runs/release-1.3.rst). The commits after `384286d` change
+only runs/, doc/ and this file, except `239a583`, which runs CI's steps in
+three lanes and changes no build step. `signoff/pending` is empty.
 
 | Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) | 125 MHz grade (`kaweah_rbn_125mhz`) |
 |---|---|---|---|---|
-| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.144 ns, every endpoint met in both modes | +0.134 ns, the same path | +0.179 ns, `u_wedge.row_start` to `chan_product_1[16]`, every endpoint met in both modes (grade-4) |
-| Row-position loop, one cycle, no exception | slack >= 0 | +0.434 to +0.592 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.434 to +0.593 ns | +0.337 (`u_sram_a_even`), +0.514, +0.362, +0.408 ns (`a_odd`, `b_even`, `b_odd`), no delay cell (grade-4) |
-| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.038 ns (fast corner), met in both modes at every corner | +0.038 ns | +0.031 ns (fast corner), both modes, every corner (route-12) |
+| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.144 ns, every endpoint met in both modes | +0.134 ns, the same path | +0.179 ns, `u_wedge.row_start` to `chan_product_1[16]`, every endpoint met in both modes |
+| Row-position loop, one cycle, no exception | slack >= 0 | +0.434 to +0.592 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.434 to +0.593 ns | +0.337 (`u_sram_a_even`), +0.514, +0.362, +0.408 ns (`a_odd`, `b_even`, `b_odd`), no delay cell |
+| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.038 ns (fast corner), met in both modes at every corner | +0.038 ns | +0.031 ns (fast corner), both modes, every corner |
 | Shift mode, 40 ns | slack >= 0 | met | met | met |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | met | met in grade-4; route-12 had two ring-macro inputs at 0.626 and 0.618 ns of slew against 0.595 |
-| Clock slew at typical | 150 ps | 119 ps, at a spare flop | 119 ps | 127 ps (route-12) |
-| Clock skew over all registers, slow | (reported) | 0.424 ns, port skew 0.228 ns | the same | 0.267 ns, port skew 0.151 ns (route-12) |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | met | met at every corner in both modes |
+| Clock slew at typical | 150 ps | 119 ps, at a spare flop | 119 ps | 127 ps |
+| Clock skew over all registers, slow | (reported) | 0.424 ns, port skew 0.228 ns | the same | 0.267 ns, port skew 0.151 ns |
 | Throughput | 4,096 cycles per view | 4,096 | 4,096 | 4,096, so 30,518 views/s at 125 MHz |
 | Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | 16, spread 0 | 16, spread 0 |
 | Size | about 31,000 cells | 28,296 synthesized with buffers, 27,105 by the size check (LANES = 4) | 28,283 and 27,080 for the patched RTL's own synthesis | 28,391 and 27,205 (the grade's patch adds 108) |
 | Outline | 1.6:1 at 54% start utilization, fixed at RTL freeze | die 1,941.60 x 1,213.38 um, core 1,881.12 x 1,175.58 um, 1.6002:1, 53.84% | the same | the same, and the same LEF pins and obstructions (`make g125-checks`) |
-| Cell area, utilization | | 566,303 um2, 61.19% | the same | 570,436 um2, 61.37% (route-12) |
+| Cell area, utilization | | 566,303 um2, 61.19% | the same | 570,447 um2, 61.37% |
 | Spare cells | (release 1.2) about 1 to 2% of the cell area | 27 clusters, 810 cells, 8,426 um2 (1.5%); utilization 61.19% with them, 60.81% without | 8 gates of cluster `spare_c17` used | the same 27 clusters, placed by the same script; reach about 337 um per long net at 8.0 ns |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
-| Static IR drop | 36 mV (3%) per rail | 1.01 mV on VDD, 0.92 mV on VSS, at 30.43 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | the same, at 30.44 mW | 0.91 mV worst rail, at 32.56 mW (route-12) |
+| Static IR drop | 36 mV (3%) per rail | 1.01 mV on VDD, 0.92 mV on VSS, at 30.43 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | the same, at 30.44 mW | 0.91 mV worst rail, at 32.56 mW |
 | DRC, LVS | no marker, no mismatch | both pass, DRC without the density rules (doc/integration.rst) | both pass; the hand-off GDS is this GDS | both pass |
 | Antennas | no violation | none | none | none |
 | rtl and equivalence | every register shown equal | both pass; in rtl 362 of 11,058 compare points rest on 20,000 random cycles | both pass against the patched RTL; 361 points on random cycles | both pass against the grade's RTL |
@@ -96,10 +96,10 @@ release run was not made. `signoff/pending` is empty.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; each of the three survivors fails a proof (`make formal-bad`) | 29 of 30 and 18 of 20, the same survivors | 29 of 30 and 18 of 20, the same survivors |
 | Gate-level bench | every run on both netlists | passes | passes, on the patched bench | passes |
 
-Route-12 repeated the base and the ECO level exactly: the same DEF as
-route-11, line for line, and the same recorded figures. The grade's figures
-name their run: route-12 built it, and grade-4 is route-12's grade with the
-ECO's slew repair (below), signed off apart.
+Every figure in the table is route-13's. Route-13 repeated the base and the
+ECO level of route-11 and route-12 exactly, and the grade of grade-4: the
+same final DEF, line for line, and the same recorded figures but the rtl
+check's simulation time (runs/route-13.rst).
 
 ### Changes from release 1.2
 
@@ -160,7 +160,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (also `make ci`): lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation, on the ECO level the patched model tests and bench, its synthesis and its early sign-off run, and on the grade its bench, the proofs on its RTL, its synthesis and its early sign-off run at 8.0 ns |
+| `bash .ci/run` | the landing checks (also `make ci`), in three lanes side by side: lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation, on the ECO level the patched model tests and bench, its synthesis and its early sign-off run, and on the grade its bench, the proofs on its RTL, its synthesis and its early sign-off run at 8.0 ns |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, spare cells, placement, scan stitching |
 | `make cts route eco gds` | clock tree, routing, the timing ECO stage on an extraction of the routed database, and the GDS of that stage's database, the base level's final one |
@@ -169,7 +169,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make eco1-src eco1-model-test` | the ECO level's sources: `eco/padding.patch` applied to a copy in `build/eco1/src`, and the patched model's unit tests |
 | `make eco1-bench` | the patched bench through `signoff --only design,bench` on `signoff/kaweah_rbn_eco1.toml` |
 | `make eco1 eco1-gds eco1-synth` | the metal-only ECO stage on the base's final database (`flow/eco1.tcl`), its GDS, and the synthesis of the patched RTL that `equiv` compares with |
-| `make signoff` | everything from a clean checkout: the base to GDS and, beside it, the grade to GDS; then `signoff run` on the base, the ECO stage and `signoff run` on the ECO level with the views written from its database, and `signoff run` on the grade with its views, side by side at five jobs each; then the project's own checks on all three levels |
+| `make signoff` | everything from a clean checkout: the base to GDS and, beside it, the grade to GDS; then `signoff run` on the base, the ECO stage and `signoff run` on the ECO level with the views written from its database, and `signoff run` on the grade with its views, side by side at five jobs each; then the project's own checks on all three levels and the hand-off manifest |
 | `make eco1-checks` | the own checks on the ECO level: four-state reset and the proofs on the patched RTL, scan shift, outline and floorplan on its database, loop slack |
 | `make loop-slack` | the row-position loop's slack at each macro on sign-off's database |
 | `make bench` | the bench through `signoff --only design,bench` |
@@ -182,6 +182,8 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make g125-checks g125-checks-bad` | the own checks on the grade: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack at 8.0 ns, its LEF and clock insertion against the base's (`scripts/check_lef_dropin.py`), and the path classes; and the drop-in check on a moved pin, a grown outline and a late model |
 | `make path-classes` | worst slack by path class on a signed-off level (`scripts/path_classes.tcl`) |
 | `make g125-figures` | the grade's pin, clock and port timing tables for doc/integration.rst |
+| `make manifest manifest-bad` | `build/manifest.txt`: SHA-256 of each level's hand-off views (GDS, LEF, Liberty slow and fast, both netlists, SPEF slow and fast, SDC of both modes), each handed-off GDS held to the sum that sign-off recorded for the GDS it judged (`scripts/handoff_manifest.py`); and the same on the ECO level's views with the base's GDS, which must fail |
+| `make release` | `signoff run --release` on all three levels side by side at four jobs each, in `build/signoff-release`, then the manifest with those reports too |
 
 `build/` holds every result and can be a link to a cache folder.
 
@@ -200,13 +202,13 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `formal/` | proofs of the clock-gate and read tables and of the mutant check's survivors, their harnesses and proof models |
 | `signoff/` | sign-off configuration of each level (`kaweah_rbn.toml`, `kaweah_rbn_eco1.toml`, `kaweah_rbn_125mhz.toml`, their shared part `kaweah_rbn.common.toml`), the specification's limits of each clock and the list of open items |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, layout pictures, the release manifest, and `runs/compare_runs.py`, which compares two runs' DEF, GDS and sign-off figures for a record |
 
 ## Open items
 
 - Mutant survivors. The mutant check runs only the bench, and the bench
   sees only the ports (the design check fails a bench that reaches inside the
-  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's, route-9's and both levels of route-11). Each breaks the
+  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's, route-9's, both levels of route-11 and all three levels of route-13). Each breaks the
   specification's gate or read table, and a proof in `formal/` fails on it
   (`make formal-bad`).
 
@@ -238,7 +240,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   shift simulation runs on the routed netlist with an ideal clock.
 - Setup margin is thinnest on one path class. The wedge's channel product
   (`u_wedge.row_start` to `chan_product_1`) has +0.144 ns at the base,
-  +0.134 ns at the ECO level and +0.179 ns at the grade (grade-4), where the
+  +0.134 ns at the ECO level and +0.179 ns at the grade, where the
   plane sequencer's `plane_d[71]` follows at +0.205 ns. Hold has +0.038 ns
   at the base and +0.031 ns at the grade, at the fast corner. The timing
   ECO sizes only, since pin swaps promised more than they kept on a new
@@ -248,18 +250,18 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   flop, a spare antenna diode or a spare buffer, so those uses are untested.
   The street between the columns has no rows and so no spares. The ECO's
   incremental route also changed wires of 73 nets that it did not touch.
-- Release 1.3 was not made by one clean run of one commit. Route-12 ran
-  uninterrupted from a clean clone, but its clone was moved forward twice
-  during the run, and its grade failed `electrical` on two slew pins. The
-  fix (an ECO change) was signed off on route-12's routed grade as run
-  grade-4, not in a new `make signoff` from a clean checkout, and the
-  grade's `--release` run was not made (runs/route-12.rst).
 - The grade's drop-in check holds the mean of the models' clock-tree arcs
-  and their spread. Its first form held each arc and failed the grade,
-  whose tree is better balanced than the base's; the criterion was changed
-  after that result (doc/spec.rst, 125 MHz speed grade).
+  (within 0.1 ns slow, 0.05 ns fast) and their spread (not wider). Its
+  first form held each arc to the tolerance and failed on grade-3, whose
+  tree is better balanced than the base's (earliest arc 0.12 ns later,
+  latest 0.10 ns earlier, mean 0.013 ns later at the slow corner). The
+  criterion was changed after that result, on the reasoning that the chip
+  balances to the mean and a narrower spread only eases its timing (doc/spec.rst,
+  Insertion delay); it was not chosen before the result was seen.
 - At 8.0 ns the loop, the reads, the wedge's products and the plane
   sequencer have no 2 ns to spare, so an ECO through the spares on those
   paths must be judged on its own timing, not on the reach.
-- The GDS identity check of the views compares with the GDS as it lies in
-  the build, not with a sum that sign-off recorded.
+- The hand-off manifest (`make manifest`, runs/manifest-1.3.txt) holds
+  each handed-off GDS to the SHA-256 that sign-off recorded for the GDS it
+  judged. It shows identity of the files, not what the chip's own streaming
+  or fill will do with them, and the base level has no views of its own.
