@@ -266,4 +266,5 @@ CLASS_SDC ?= $(SDC_FUNC)
 path-classes:
 	@mkdir -p $(CHECKS_DIR)
 	CLASS_DB=$(CLASS_OUT)/layout/final.odb CLASS_SPEF=$(CLASS_OUT)/parasitics/slow_1p08V_125C.spef CLASS_SDC=$(CLASS_SDC) \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/path_classes.tcl | grep -v '^\[' | tee $(CHECKS_DIR)/path_classes.txt
+	  $(OPENROAD) -exit -no_init -no_splash scripts/path_classes.tcl | grep -v '^\[' | tee $(CHECKS_DIR)/path_classes.txt; \
+	  exit $${PIPESTATUS[0]}

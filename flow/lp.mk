@@ -70,14 +70,22 @@ lp-signoff: lp-layout $(LP_DIR)/design.json
 	  wait $$views || { tail -20 $(LP_PNR)/logs/views.out; status=1; }; \
 	  exit $$status
 
-# Power by unit and register group, from sign-off's power folder of a level
+# Power by unit and register group, from sign-off's power folder of a level.
+# The sustained workload is six views in 28,794 cycles, 239,944 ns at 8.333 ns
+# (runs/power-1.rst); the macros' access energy is read from the kit's
+# typical Liberty.
 POWER_OUT ?= $(LP_SIGNOFF_OUT)
+WORKLOAD_NS ?= 239944
+POWER_MACRO_LIBS := $(foreach size,512x64 256x64,--macro-lib RM_IHPSG13_1P_$(size)_c2_bm_bist \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --netlist $(1)/layout/final.v \
+  --instances $(2)/power/instances.tsv --activity $(2)/activity/activity.tcl \
+  --workload-ns $(WORKLOAD_NS) $(POWER_MACRO_LIBS)
 
 lp-power:
 	@mkdir -p $(CHECKS_DIR)
-	python3 scripts/power_breakdown.py --netlist $(POWER_OUT)/layout/final.v \
-	  --instances $(POWER_OUT)/power/instances.tsv --activity $(POWER_OUT)/activity/activity.tcl \
-	  | tee $(CHECKS_DIR)/power_$(notdir $(POWER_OUT)).txt
+	$(call POWER_BREAKDOWN,$(POWER_OUT),$(POWER_OUT)) \
+	  | tee $(CHECKS_DIR)/power_$(notdir $(POWER_OUT)).txt; exit $${PIPESTATUS[0]}
 
 # Own checks on the level: four-state reset and proofs on its RTL, scan
 # shift, outline and floorplan on its database, loop slack on sign-off's
@@ -110,6 +118,8 @@ lp-checks-bad:
 	$(call must_fail,FORMAL_SOURCE=$(LP_SRC) formal/run.sh lane_gates stage-open,formal_lane_stage_open,failed assertion lane_gates_proof)
 	$(call must_fail,FORMAL_SOURCE=$(LP_SRC) formal/run.sh lane_gates sample-open,formal_sample_open,failed assertion lane_gates_proof)
 	$(call must_fail,FORMAL_SOURCE=$(LP_SRC) formal/run.sh lane_gates gather-open,formal_gather_open,failed assertion lane_gates_proof)
+	$(call must_fail,$(MAKE) --no-print-directory lp-power WORKLOAD_NS= CHECKS_DIR=$(CHECKS_DIR)/bad,lp_power_no_workload,argument --workload-ns)
+	$(call must_fail,$(call POWER_BREAKDOWN,$(SIGNOFF_OUT),$(LP_SIGNOFF_OUT)),lp_power_other_netlist,instances not in the netlist)
 
 # Tables of doc/integration.rst for the level, from its views and database
 lp-figures:
