@@ -287,6 +287,12 @@ reads its script as it goes, so that stage was run again from lp-2's routed
 database with the committed script. It wrote the same final DEF, line for
 line.
 
+Run route-14, the clean ``make signoff`` of release 1.4 (runs/route-14.rst),
+built the level again from a fresh clone of ``b5f5430`` and gave lp-2's
+routed and final DEF line for line, its GDS records, its Liberty views and
+every recorded figure but the rtl check's simulation time. The figures
+below are therefore also route-14's.
+
 ==========================================  ==========  =========
 Figure (sign-off)                           ECO level   lp-2
                                             (route-13)
@@ -304,8 +310,25 @@ Hold, fast corner                           +0.038 ns   +0.037 ns
 The loop at ``u_sram_b_odd`` has +0.256 ns, under the level's +0.30 ns
 margin (``make loop-slack``: +0.387, +0.484, +0.374 and +0.256 ns at
 ``a_even``, ``a_odd``, ``b_even`` and ``b_odd``). Its path arrives 0.25 ns
-later than at the other three macros (10.337 against 10.08 ns); the cause
-was not traced in this run. This is a listed miss.
+later than at the other three macros (10.337 against 10.08 ns). This is a
+listed miss.
+
+Cause, traced afterwards on lp-2's sign-off database and slow SPEF (a
+report of the path's cells with their places, and the same report on
+route-13's ECO level): both levels place column B's last address mux for
+``b_odd`` in the middle of the core, near y = 650 to 680 um, about 290 um
+north of the macro's pins (y = 189 to 380 um). At route-13 the placer's
+buffer ``place6517`` sits beside the mux (y = 631 um) and drives the long
+wire; at lp-2 the buffer ``place6346`` sits beside the macro (y = 389 um),
+so the mux (``_44061_``, ``sg13g2_mux2_1``) drives the 290 um wire itself:
+50 fF, 0.515 ns, against 0.275 ns for the mux and 0.233 ns for the buffer at
+route-13. From the mux's input to the macro pin the path takes 0.757 ns at
+lp-2 and 0.515 ns at route-13, which is the 0.24 ns. A what-if on the same
+database and SPEF (not laid out, not routed, not in any run): ``_44061_`` as
+``sg13g2_mux2_2`` gives +0.333 ns at ``b_odd``; the buffer as ``buf_4``
+gives +0.239 ns. A timing ECO that holds the loop margin, and not only
+slack >= 0, is the fix for the next revision; it is not in this level's
+flow.
 
 After: lp-2 by unit
 -------------------
