@@ -466,3 +466,18 @@ channel order, and no valid sample or macro write differed.
      - Two more bad inputs, the ``bp_sample`` gate and one gather gate held
        open, must fail ``lane_gates``.
      - ``make lp-checks-bad``
+
+Outcome in the release run
+--------------------------
+
+In run route-14, the clean ``make signoff`` of release 1.4
+(runs/route-14.rst), the tests named above gave: on the low-power level's
+sign-off extraction, loop slack +0.387, +0.484, +0.374 and +0.256 ns at
+``u_sram_a_even``, ``a_odd``, ``b_even`` and ``b_odd`` (row 31: no delay
+cell; ``b_odd`` is under the level's +0.30 ns margin, a listed miss whose
+cause is the placement of its last address mux, not power recovery, which
+is not in the flow); ``electrical`` passed at every level, and the base's,
+the ECO level's and the grade's final DEF equal route-13's line for line
+(row 33); all six proofs passed on the level's RTL, and ``lane_gates``
+failed on each of the three gates held open (rows 34 and 35). The power
+figure is sign-off's, 25.26 mW (row 32).

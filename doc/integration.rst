@@ -500,7 +500,10 @@ Its mean insertion delay in the models is 0.070 ns later than the base's at
 the slow corner and 0.024 ns later at the fast one, and its spread is
 narrower (0.513 against 0.542 ns, 0.201 against 0.233 ns), inside the
 drop-in tolerances of 0.1 and 0.05 ns. The figures below come from
-``make lp-figures`` on run lp-2's database (runs/power-1.rst).
+``make lp-figures`` on run lp-2's database (runs/power-1.rst). On run
+route-14's database, the level's release 1.4 build, ``make lp-figures`` gave
+the same tables line for line but for the header lines, which name the
+database's time and the commit (runs/route-14.rst).
 
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew

@@ -1330,3 +1330,13 @@ The level must leave at sign-off at least +0.10 ns of setup slack on every
 path class, +0.30 ns on the row-position loop at each macro and +0.03 ns of
 hold at the fast corner. A figure below one of these is listed as a miss in
 the run record.
+
+In run route-14, the clean ``make signoff`` of release 1.4
+(runs/route-14.rst), the level gave 25.26 mW (internal 17.38, switching
+7.87, leakage 0.01 mW; clock network 7.06, sequential 8.61, combinational
+6.53, macros 3.05 mW), setup +0.181 ns with every path class at +0.18 ns or
+more, hold +0.037 ns at the fast corner, and loop slack +0.387, +0.484,
++0.374 and +0.256 ns at ``u_sram_a_even``, ``a_odd``, ``b_even`` and
+``b_odd``. The loop at ``b_odd`` is under the +0.30 ns margin and listed as
+a miss: column B's last address mux for that macro drives the 290 um wire
+to its pins itself (runs/power-1.rst). These figures equal run lp-2's.

@@ -22,9 +22,13 @@ clusters are too small to see at this scale (doc/spec.rst, Spare cells).
 The 125 MHz grade in run route-13: the same outline, macros and straps, with
 the logic placed and routed again at 8.0 ns.
 
-![Final layout of the low-power level, run lp-2](runs/lp-2.png)
+![Final layout of the low-power level, run lp-2 and route-14](runs/lp-2.png)
 
-The low-power level in run lp-2, on the same outline, macros and straps.
+The low-power level in run route-14, on the same outline, macros and straps.
+`flow/image.tcl` on route-14's final database of the level gave run lp-2's
+picture byte for byte, and route-13's pictures above stand for route-14
+too: route-14 gave the same final DEF at each level, line for line
+(runs/route-14.rst).
 
 ## Levels and releases
 
@@ -49,10 +53,13 @@ g125-signoff` for the grade, or `make lp-signoff` for the low-power level.
 | 1.1 | `9767fe9` | `kaweah_rbn`, without spares | route-9 (runs/route-9.rst) |
 | 1.2 | `4657618` | `kaweah_rbn_eco1` | route-11 (runs/route-11.rst, runs/release-1.2.rst) |
 | 1.3 | `384286d` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz | route-13 (runs/route-13.rst, runs/release-1.3.rst) |
+| 1.4 | `b5f5430` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz, `kaweah_rbn_lp` at 120 MHz and 25.26 mW | route-14 (runs/route-14.rst, runs/release-1.4.rst) |
 
-Release 1.3 adds the 125 MHz grade, with ECO 1 in its RTL, on the base's
-outline and pins; the base and the ECO level are built again exactly as in
-release 1.2. Release 1.2 adds the spare cells to the base layout and takes one
+Release 1.4 adds the low-power level, with ECO 1 and the power patch in its
+RTL, on the base's outline and pins; the base, the ECO level and the grade
+are built again exactly as in release 1.3. Release 1.3 adds the 125 MHz
+grade, with ECO 1 in its RTL, on the base's outline and pins; the base and
+the ECO level are built again exactly as in release 1.2. Release 1.2 adds the spare cells to the base layout and takes one
 functional change through them as a metal-only ECO. Its hand-off views come
 from the ECO level's database. The ports, pins, outline, clock tree and
 base layers are the base's, which sign-off's `frozen` check shows (no cell
@@ -60,32 +67,28 @@ added, removed, moved or resized).
 
 ## Targets and results
 
-Release 1.3 is commit `384286d` and rests on run route-13
-(runs/route-13.rst): `make signoff` in a fresh clone of that commit with an
-empty `build/`, in one piece from 02:37 to 05:54 UTC on 2026-12-26, with
+Release 1.4 is commit `b5f5430` and rests on run route-14
+(runs/route-14.rst): `make signoff` in a fresh clone of that commit with an
+empty `build/`, in one piece from 12:46 to 15:28 UTC on 2026-12-26, with
 each layout at four threads and each sign-off run at five jobs. It built
-the base and the grade to GDS, signed off all three levels side by side and
-ran every level's own checks and the hand-off manifest. Nothing in the
-clone was changed while it ran. It gave `SIGNOFF PASS` on `kaweah_rbn` (28
-checks), `kaweah_rbn_eco1` (29) and `kaweah_rbn_125mhz` (28); every own
-check passed, and each of the 23 bad cases failed as it must. `make
-release` in the same clone then gave `SIGNOFF PASS` with `--release` on all
-three levels (29, 30 and 29 checks, `record` included), and the manifest
-(runs/manifest-1.3.txt) shows that each handed-off GDS is the GDS that
-sign-off judged (runs/release-1.3.rst). `signoff/pending` is empty.
+the base, the grade and the low-power level to GDS, signed off all four
+levels side by side and ran every level's own checks and the hand-off
+manifest. Nothing in the clone was changed while it ran. It gave `SIGNOFF
+PASS` on `kaweah_rbn` (28 checks), `kaweah_rbn_eco1` (29),
+`kaweah_rbn_125mhz` (28) and `kaweah_rbn_lp` (28, at 25.26 mW against the
+27.4 mW goal); every own check passed, and each of the 27 bad cases failed
+as it must. `make release` in the same clone then gave `SIGNOFF PASS` with
+`--release` on all four levels (29, 30, 29 and 29 checks, `record` included), and the manifest
+(runs/manifest-1.4.txt) shows that each handed-off GDS is the GDS that
+sign-off judged (runs/release-1.4.rst). `signoff/pending` is empty.
 
-The low-power level `kaweah_rbn_lp` is new since release 1.3 and is not in a
-release yet. Its figures below are run lp-2's (runs/power-1.rst): `make
-lp-layout` of the committed scripts, and `signoff run` on its database,
-which gave `SIGNOFF PASS` with 29 checks at 25.26 mW (goal 27.4 mW), with
-every own check of `make lp-checks` passing and each bad case of `make
-lp-checks-bad` failing. Release 1.4, one clean `make signoff` of one commit for all
-four levels and `make release`, has not been made. The commits since
-`384286d` leave the base, the ECO level and the grade as they were: the
-base's clock stage, run again with the changed `flow/cts.tcl` on route-13's
-placement, gave route-13's database line for line.
+One defect showed in route-14's log: the power breakdown in `make lp-checks`
+stopped on a missing argument and the recipe's pipe hid it. `c584698` fixes
+the recipe (and `path-classes`, which had the same pipe); its breakdown on
+route-14's sign-off folder equals run lp-2's line for line. make signoff was
+not run again for it (runs/route-14.rst).
 
-| Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) | 125 MHz grade (`kaweah_rbn_125mhz`) | Low-power level (`kaweah_rbn_lp`, run lp-2) |
+| Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) | 125 MHz grade (`kaweah_rbn_125mhz`) | Low-power level (`kaweah_rbn_lp`) |
 |---|---|---|---|---|---|
 | Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.144 ns, every endpoint met in both modes | +0.134 ns, the same path | +0.179 ns, `u_wedge.row_start` to `chan_product_1[16]`, every endpoint met in both modes | +0.181 ns, `u_wedge.row_start` to `chan_product_1[17]`, every endpoint met in both modes; every path class +0.18 ns or more |
 | Row-position loop, one cycle, no exception | slack >= 0 | +0.434 to +0.592 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.434 to +0.593 ns | +0.337 (`u_sram_a_even`), +0.514, +0.362, +0.408 ns (`a_odd`, `b_even`, `b_odd`), no delay cell | +0.387, +0.484, +0.374 and +0.256 ns (`a_even`, `a_odd`, `b_even`, `b_odd`), no delay cell; `b_odd` is under the level's +0.30 ns margin |
@@ -111,11 +114,11 @@ placement, gave route-13's database line for line.
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; each of the three survivors fails a proof (`make formal-bad`) | 29 of 30 and 18 of 20, the same survivors | 29 of 30 and 18 of 20, the same survivors | 30 of 30 and 19 of 20; survivor 107 is the row-15 test change that `read_rules` fails on |
 | Gate-level bench | every run on both netlists | passes | passes, on the patched bench | passes | passes, on the patched bench |
 
-Every figure of the first three levels is route-13's, and of the
-low-power level run lp-2's. Route-13 repeated the base and the
-ECO level of route-11 and route-12 exactly, and the grade of grade-4: the
-same final DEF, line for line, and the same recorded figures but the rtl
-check's simulation time (runs/route-13.rst).
+Every figure is route-14's. Route-14 repeated route-13's base, ECO level
+and grade, and run lp-2's low-power level, exactly: the same final DEF,
+line for line, and the same recorded figures but the rtl check's simulation
+time (runs/route-14.rst). Route-13 had repeated route-11 and route-12 and
+grade-4 in the same way.
 
 ### Changes from release 1.3
 
@@ -220,7 +223,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make release` | `signoff run --release` on all four levels side by side at four jobs each, in `build/signoff-release`, then the manifest with those reports too |
 | `make lp-src lp-bench lp-formal lp-synth lp-layout` | the low-power level's sources (the frozen RTL with `eco/padding.patch`, a copy of `formal/`, then `lp/low_power.patch`), its bench, the proofs on its RTL with `lane_gates`, its synthesis, and its layout by the base's stages in `build/lp/pnr` |
 | `make lp-signoff` | the low-power level's layout, `signoff run` on it and its views in `build/lp/pnr/views` |
-| `make lp-checks lp-checks-bad` | the own checks on the low-power level: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack, its LEF and clock insertion against the base's, the path classes and the power breakdown; and the drop-in check on a moved pin and `lane_gates` on three gates held open |
+| `make lp-checks lp-checks-bad` | the own checks on the low-power level: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack, its LEF and clock insertion against the base's, the path classes and the power breakdown; and the drop-in check on a moved pin, `lane_gates` on three gates held open, and the power breakdown without the workload's length and on the base's netlist |
 | `make lp-power POWER_OUT=build/signoff/NAME` | power by unit, clock domain, register group and macro access from a sign-off run's power folder (`scripts/power_breakdown.py`) |
 
 `build/` holds every result and can be a link to a cache folder.
@@ -245,14 +248,23 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- The low-power level. Release 1.4 (a clean `make signoff` of one commit for
-  all four levels, then `make release` and the manifest with the level's
-  views) has not been made. Run lp-2 left the row-position loop at
-  `u_sram_b_odd` at +0.256 ns, under the level's +0.30 ns margin; the other
-  three macros have +0.374 to +0.484 ns, and the cause at `b_odd` (its path
-  arrives 0.25 ns later than the others) was not traced. `make loop-slack`
-  holds the loop to 0 ns, not to the level's margin. The level's gate table
-  and `lane_gates` hold for `LANES` = 4 only.
+- The low-power level's row-position loop at `u_sram_b_odd` has +0.256 ns
+  in route-14 (as in lp-2), under the level's +0.30 ns margin; the other
+  three macros have +0.374 to +0.484 ns. The cause is traced: column B's
+  last address mux for that macro sits about 290 um north of its pins and
+  drives the whole wire itself, since the placer's buffer sits at the
+  macro's end (0.757 ns from the mux's input to the pin, 0.515 ns at
+  route-13). A what-if on lp-2's sign-off database and SPEF (route-14's final DEF
+  is the same) gives +0.333 ns with that mux as `mux2_2`; no run has laid this out. `make
+  loop-slack` holds the loop to 0 ns, not to the level's margin, and the
+  timing ECO does not hold the margin either (runs/power-1.rst). The level's
+  gate table and `lane_gates` hold for `LANES` = 4 only.
+- Route-14's make signoff exited 0 although its power breakdown had stopped
+  on a missing argument (fixed in `c584698`, run afterwards on route-14's
+  folder, not by a new make signoff).
+- `flow/lp.mk` repeats the shape of `flow/grade.mk`'s recipes (source
+  copy, bench, layout, sign-off and checks of a level); the `duplicates`
+  tool reports it as repeated boilerplate.
 - Sign-off's power figure leaves out about 6.4 mW of the view buffer's
   access energy at every level: the power check takes the probability of
   each of the macros' access conditions as the product of the pins'
@@ -261,7 +273,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   30.44 mW was; the true draw is about 6.4 mW higher at each level.
 - Mutant survivors. The mutant check runs only the bench, and the bench
   sees only the ports (the design check fails a bench that reaches inside the
-  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's, route-9's, both levels of route-11 and all three levels of route-13). The low-power level's draw (run lp-2) leaves one, 107, the same change to column A's row-15 test as 109. Each breaks the
+  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's, route-9's, both levels of route-11 and the three released levels of route-13 and route-14). The low-power level's draw (lp-2 and route-14) leaves one, 107, the same change to column A's row-15 test as 109. Each breaks the
   specification's gate or read table, and a proof in `formal/` fails on it
   (`make formal-bad`).
 
@@ -314,7 +326,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 - At 8.0 ns the loop, the reads, the wedge's products and the plane
   sequencer have no 2 ns to spare, so an ECO through the spares on those
   paths must be judged on its own timing, not on the reach.
-- The hand-off manifest (`make manifest`, runs/manifest-1.3.txt) holds
+- The hand-off manifest (`make manifest`, runs/manifest-1.4.txt) holds
   each handed-off GDS to the SHA-256 that sign-off recorded for the GDS it
   judged. It shows identity of the files, not what the chip's own streaming
   or fill will do with them, and the base level has no views of its own.
