@@ -226,6 +226,86 @@ proc upsize_overloaded_drivers {} {
   }
 }
 
+# Row-position loop margin
+# With LOOP_MARGIN set (ns), the cells on the loop's worst path into each
+# view-buffer macro are sized up, one cell a round, the one that gains most,
+# until the path has the margin or no upsize gains. The low-power level's
+# loop at u_sram_b_odd had +0.256 ns against its +0.30 ns margin: the mux
+# before the macro drove the 290 um wire itself (runs/power-1.rst). The
+# sizes are judged on the extraction that the ECO starts from, and the cells
+# are legalized and their nets routed again with the setup repair's. Unset,
+# as at the base, the ECO level and the grade, the step does nothing.
+proc loop_path {macro} {
+  set column [string index $macro 7]
+  set pins [get_pins u_view_buffer.$macro.u_macro/A_ADDR*]
+  set starts [get_cells "u_read_sched_$column.z*"]
+  return [lindex [find_timing_paths -from $starts -to $pins -path_delay max -corner slow] 0]
+}
+
+proc next_size {cell} {
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  if {![regexp {^(sg13g2_[a-z0-9]+)_(\d+)$} $master -> function drive]} {
+    return ""
+  }
+  foreach bigger {2 4 8} {
+    if {$bigger > $drive && [llength [get_lib_cells -quiet */${function}_$bigger]] > 0} {
+      return ${function}_$bigger
+    }
+  }
+  return ""
+}
+
+proc size_loop_paths {margin} {
+  set resized 0
+  foreach macro {u_sram_a_even u_sram_a_odd u_sram_b_even u_sram_b_odd} {
+    for {set round 0} {$round < 12} {incr round} {
+      set path [loop_path $macro]
+      set slack [get_property $path slack]
+      if {$slack >= $margin} {
+        break
+      }
+      # Names first, since a resize invalidates the path's points
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend names [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      set best ""
+      set best_slack $slack
+      foreach name $names {
+        # Registers, clock gates and macros keep their size
+        set cell [get_cells $name]
+        set old [get_property [get_lib_cells -of_objects $cell] name]
+        if {[string match *df* $old] || [string match *gcp* $old] || [get_property $cell is_memory]} {
+          continue
+        }
+        set new [next_size $cell]
+        if {$new eq ""} {
+          continue
+        }
+        replace_cell $name $new
+        set trial [get_property [loop_path $macro] slack]
+        replace_cell $name $old
+        if {$trial > $best_slack + 0.002} {
+          set best [list $name $old $new]
+          set best_slack $trial
+        }
+      }
+      if {$best eq ""} {
+        puts [format "eco: loop at %s %.3f ns, no upsize gains" $macro $slack]
+        break
+      }
+      lassign $best name old new
+      replace_cell $name $new
+      incr resized
+      puts [format "eco: loop at %s %.3f -> %.3f ns, %s %s -> %s" $macro $slack $best_slack $name $old $new]
+    }
+  }
+  return $resized
+}
+
 proc route_eco {report} {
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
@@ -251,6 +331,9 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 set run_drivers [remove_failing_rebuffer_runs]
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "sizeup"
+if {[info exists ::env(LOOP_MARGIN)] && $::env(LOOP_MARGIN) ne ""} {
+  puts "eco: [size_loop_paths $::env(LOOP_MARGIN)] cells on the loop sized up"
+}
 unset_case_analysis [get_ports scan_en]
 
 upsize_overloaded_drivers

@@ -13,11 +13,15 @@ LP_VIEWS := $(LP_PNR)/views
 LP_SIGNOFF_OUT := build/signoff/kaweah_rbn_lp
 
 # Layout settings of the level (doc/spec.rst, Low-power revision): the clock
-# tree's top buffers and delay buffers are drive 8 rather than 16, and the
-# wedge's product registers are clocked two buffers after their leaf.
+# tree's top buffers and delay buffers are drive 8 rather than 16, the
+# wedge's product registers are clocked two buffers after their leaf, and the
+# timing ECO sizes the row-position loop's cells up to the level's +0.30 ns
+# margin with 0.02 ns to spare.
 LP_CTS_ROOT_BUFFER ?= sg13g2_buf_8
 LP_PRODUCT_SKEW_BUFFERS ?= 2
+LP_LOOP_MARGIN ?= 0.32
 LP_FLOW = CTS_ROOT_BUFFER=$(LP_CTS_ROOT_BUFFER) PRODUCT_SKEW_BUFFERS=$(LP_PRODUCT_SKEW_BUFFERS)
+LP_ECO_FLOW = LOOP_MARGIN=$(LP_LOOP_MARGIN)
 
 .PHONY: lp-src lp-synth lp-place lp-cts lp-layout lp-views lp-bench lp-model-test lp-formal
 .PHONY: lp-signoff lp-checks lp-checks-bad lp-path-classes lp-power lp-figures
@@ -47,8 +51,8 @@ $(LP_SYNTH): $(LP_DIR)/design.json flow/synth.tcl
 	$(call synth_copy,$(LP_SRC),$(LP_DIR)/synth)
 
 # Layout by the base's stages, in the level's folder, with its settings
-LP_MAKE = $(LP_FLOW) $(MAKE) --no-print-directory PNR_DIR=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH) \
-  PNR_OPTIONS='$(LP_FLOW)' VIEW_DB=$(LP_DB) VIEW_GDS=$(LP_GDS) VIEW_DIR=$(LP_VIEWS)
+LP_MAKE = $(LP_FLOW) $(LP_ECO_FLOW) $(MAKE) --no-print-directory PNR_DIR=$(LP_PNR) PNR_NETLIST=$(LP_SYNTH) \
+  PNR_OPTIONS='$(LP_FLOW)' PNR_ECO_OPTIONS='$(LP_ECO_FLOW)' VIEW_DB=$(LP_DB) VIEW_GDS=$(LP_GDS) VIEW_DIR=$(LP_VIEWS)
 
 lp-place: $(LP_SYNTH)
 	$(LP_MAKE) place

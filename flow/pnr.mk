@@ -29,7 +29,8 @@ FINAL_GDS := $(PNR_DIR)/8_final.gds
 
 # Each stage has a sum of its inputs' contents. The sum file is rewritten only
 # when a content changes, so a touched but unchanged input rebuilds nothing.
-# The clock and route stages also hold the level's layout settings.
+# The clock, route and ECO stages also hold the level's layout settings
+# (PNR_OPTIONS, and PNR_ECO_OPTIONS for the ECO alone).
 define pnr_sum
 	@mkdir -p $(PNR_DIR)/sums
 	@{ echo "$(strip $(PNR_NETLIST) $(PNR_SDC) $(2))"; md5sum $(1); } >$@.new
@@ -73,7 +74,7 @@ $(PNR_DIR)/sums/route: $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/route.tcl $(PNR_SETUP) $(PNR_SDC),$(PNR_OPTIONS))
 
 $(PNR_DIR)/sums/eco: $(PNR_SDC) pnr-force
-	$(call pnr_sum,flow/eco.tcl flow/extract.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
+	$(call pnr_sum,flow/eco.tcl flow/extract.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC),$(PNR_OPTIONS) $(PNR_ECO_OPTIONS))
 
 $(PNR_DIR)/sums/gds: pnr-force
 	$(call pnr_sum,flow/gds.py)
