@@ -1309,6 +1309,12 @@ and spare clusters at 8.333 ns, with two settings of its own
   the level (lp-1) missed sign-off by -0.027 ns on ``chan_diff_1`` to
   ``chan_product_1[17]``, and the stage after the products had +0.235 ns to
   give (trial lp-t3). With two, the products had +0.181 ns (lp-2).
+* ``LOOP_MARGIN=0.32`` (since release 1.4): the timing ECO sizes the cells
+  on the row-position loop's worst path into each macro up, one at a time,
+  until the path has 0.32 ns on the ECO's extraction, the margin below and
+  0.02 ns to spare. Release 1.4's level was built without it and left
+  +0.256 ns at ``u_sram_b_odd``; development run lp-3 sized one ``nand2``
+  and gave +0.345 to +0.484 ns at the four macros (runs/power-1.rst).
 
 A clock net with more than eight loads is split behind buffers of seven
 loads at most (``flow/cts.tcl``). Only this level has one: its 64

@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
-route-2, route-4 to route-7, route-7k, route-9, route-11, route-12, route-13, route-14, eco-1, eco-4, grade-0, grade-4 and grade-1's sign-off row are signoff's
+route-2, route-4 to route-7, route-7k, route-9, route-11, route-12, route-13, route-14, lp-3, eco-1, eco-4, grade-0, grade-4 and grade-1's sign-off row are signoff's
 (extracted parasitics, worst hold over the corners). The cts rows are the
 flow's own estimates, route-3 gives the flow's repair on the global route,
 and eco-2, eco-3, route-8, eco-5 and eco-6 the flow's own extraction.
@@ -99,6 +99,7 @@ route-14   sign-off    +0.144   0.0      +0.038    0         0     566,303      
 route-14   ECO 1       +0.134   0.0      +0.038    n/a       0     566,303       ECO level, release 1.4 run, SIGNOFF PASS
 route-14   sign-off    +0.179   0.0      +0.031    0         0     570,447       grade, release 1.4 run, SIGNOFF PASS, route-13's DEF
 route-14   sign-off    +0.181   0.0      +0.037    0         0     563,476       low-power, release 1.4 run, SIGNOFF PASS, 25.26 mW, lp-2's DEF
+lp-3       sign-off    +0.181   0.0      +0.037    0         0     563,480       ECO holds the loop margin: +0.345 ns worst macro, SIGNOFF PASS
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.

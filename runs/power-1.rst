@@ -379,3 +379,54 @@ is 90 ps, the register skew 0.475 ns and the port skew 0.292 ns, static IR
 drop 1.19 mV, cell area 563,476 um2 (61.06%). Every own check of ``make
 lp-checks`` passed, and ``make lp-checks-bad`` failed on each of its four
 bad inputs. The +0.30 ns loop margin at ``u_sram_b_odd`` is the one miss.
+
+Loop margin: run lp-3, after release 1.4
+----------------------------------------
+
+Release 1.4's level (lp-2, route-14) leaves the loop at ``u_sram_b_odd`` at
++0.256 ns. From the traced cause above, the timing ECO (``flow/eco.tcl``)
+got a step that holds the loop's margin: with ``LOOP_MARGIN`` set, it takes
+the worst path from the column's ``z`` registers into each macro's
+``A_ADDR`` pins on the ECO's own extraction, tries each driving cell on it
+one drive size up (registers, clock gates and macros excepted), keeps the
+one that gains most, and repeats until the path has the margin or nothing
+gains. The resized cells are legalized and their nets routed again with the
+setup repair's. ``flow/lp.mk`` sets ``LOOP_MARGIN`` = 0.32 ns for the level
+only (the level's +0.30 ns and 0.02 ns to spare), and the ECO stage's input
+sum holds it, so only the ECO stage runs again. Unset, the step does
+nothing: the base's ECO stage with the new script, run on route-14's routed
+base, gave route-14's final DEF line for line (759,807 lines). The grade's
+was not run again.
+
+Run lp-3 is ``make lp-layout`` in a clone of ``b68a93b`` with the new
+``flow/eco.tcl``, ``flow/lp.mk`` and ``flow/pnr.mk`` (the files of the
+commit that brings this step) copied in, on a copy of
+route-14's ``build/lp`` (its routed database), so that the ECO stage and the
+GDS were the only stages that ran; then ``signoff run
+signoff/kaweah_rbn_lp.toml -j 12`` on it. It is a development run, not a
+clean make signoff of one commit. The ECO's log::
+
+   eco: loop at u_sram_b_odd 0.239 -> 0.365 ns, _41155_ sg13g2_nand2_1 -> sg13g2_nand2_2
+   eco: 1 cells on the loop sized up
+
+``_41155_`` is the ``nand2`` that drives seven loads ahead of the last
+address mux. On sign-off's extraction of lp-3 (``make loop-slack``), the
+loop has +0.387, +0.484, +0.345 and +0.350 ns at ``a_even``, ``a_odd``,
+``b_even`` and ``b_odd``: every macro above the +0.30 ns margin. The other
+path classes are lp-2's to the picosecond (``make path-classes``: products
++0.181 ns, lanes +0.242 ns), and the power is 25.256 mW, the same as lp-2's
+to the microwatt (``make lp-power``: every unit's figure equal).
+Sign-off of lp-3, 16:51:53 to 17:41:43 UTC at 12 jobs::
+
+   SIGNOFF PASS kaweah_rbn_lp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Against route-14's level (``runs/compare_runs.py``), 27 of 83 figures
+differ, each by this one cell: cell area 563,480 against 563,476 um2, power
+25.25588 against 25.25587 mW, the wire 5 um shorter, the clock figures in
+the sixth decimal; setup +0.181 ns and hold +0.037 ns are the same. The
+final DEF differs in 781 lines: the ``nand2``'s size, the fillers beside it
+and the routes of its nets.
+
+A first try with a scratch script (not kept) sized the same cell on
+route-14's final database instead of inside the ECO and gave +0.385,
++0.486, +0.336 and +0.358 ns on the flow's extraction.

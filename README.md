@@ -248,17 +248,19 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- The low-power level's row-position loop at `u_sram_b_odd` has +0.256 ns
-  in route-14 (as in lp-2), under the level's +0.30 ns margin; the other
-  three macros have +0.374 to +0.484 ns. The cause is traced: column B's
-  last address mux for that macro sits about 290 um north of its pins and
-  drives the whole wire itself, since the placer's buffer sits at the
-  macro's end (0.757 ns from the mux's input to the pin, 0.515 ns at
-  route-13). A what-if on lp-2's sign-off database and SPEF (route-14's final DEF
-  is the same) gives +0.333 ns with that mux as `mux2_2`; no run has laid this out. `make
-  loop-slack` holds the loop to 0 ns, not to the level's margin, and the
-  timing ECO does not hold the margin either (runs/power-1.rst). The level's
-  gate table and `lane_gates` hold for `LANES` = 4 only.
+- The released low-power level (route-14, as lp-2) has +0.256 ns on the
+  row-position loop at `u_sram_b_odd`, under the level's +0.30 ns margin;
+  the other three macros have +0.374 to +0.484 ns. The cause is traced:
+  column B's last address mux for that macro sits about 290 um north of its
+  pins and drives the whole wire itself (runs/power-1.rst). Since release
+  1.4 the timing ECO sizes the loop's cells up to a margin that the level
+  sets (`LOOP_MARGIN` = 0.32 ns in `flow/lp.mk`); development run lp-3 (the
+  new ECO stage on route-14's routed level) sized one `nand2_1` to
+  `nand2_2` and gave `SIGNOFF PASS` at 25.26 mW with +0.345 to +0.484 ns at
+  the four macros, setup and hold as before. This is not yet in
+  a release: a clean `make signoff` of the commit that brings it has not
+  been run. `make loop-slack` holds the loop to 0 ns, not to the level's
+  margin. The level's gate table and `lane_gates` hold for `LANES` = 4 only.
 - Route-14's make signoff exited 0 although its power breakdown had stopped
   on a missing argument (fixed in `c584698`, run afterwards on route-14's
   folder, not by a new make signoff).
