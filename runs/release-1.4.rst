@@ -15,8 +15,11 @@ Low-power revision).
   ``path-classes``, whose pipes hid a failing script (route-14's power
   breakdown had stopped on a missing argument), and adds two bad cases to
   ``lp-checks-bad``; it changes no stage, setting or sign-off
-  configuration. The commits after it change only ``runs/``, ``doc/`` and
-  ``README.md``.
+  configuration. ``77dc105`` adds the loop-margin step to the timing ECO
+  and sets it for the low-power level only (run lp-3, runs/power-1.rst);
+  at the three released levels the step does nothing, and the low-power
+  level that it builds is not the released one. The other later commits
+  change only ``runs/``, ``doc/`` and ``README.md``.
 
 Release runs
 ------------

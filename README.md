@@ -88,6 +88,11 @@ the recipe (and `path-classes`, which had the same pipe); its breakdown on
 route-14's sign-off folder equals run lp-2's line for line. make signoff was
 not run again for it (runs/route-14.rst).
 
+Since release 1.4, `77dc105` lets the timing ECO hold the row-position
+loop's margin; the low-power level sets it, so that level now builds with one
+`nand2` sized up (run lp-3, Open items). The base, the ECO level and the
+grade build as released.
+
 | Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) | 125 MHz grade (`kaweah_rbn_125mhz`) | Low-power level (`kaweah_rbn_lp`) |
 |---|---|---|---|---|---|
 | Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.144 ns, every endpoint met in both modes | +0.134 ns, the same path | +0.179 ns, `u_wedge.row_start` to `chan_product_1[16]`, every endpoint met in both modes | +0.181 ns, `u_wedge.row_start` to `chan_product_1[17]`, every endpoint met in both modes; every path class +0.18 ns or more |
