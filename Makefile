@@ -152,7 +152,7 @@ define must_fail
 	@echo "$(2): fails as it must"
 endef
 
-# Each proof on a copy of the RTL or of a model changed to break it
+# Each proof on a copy of the RTL, of a model or of its script changed to break it
 formal-bad:
 	$(call must_fail,formal/run.sh macro_hold write-through,formal_write_through,failed assertion macro_hold_proof)
 	$(call must_fail,formal/run.sh gate_rules capture-open,formal_capture_open,failed assertion gate_rules_proof)
@@ -160,6 +160,7 @@ formal-bad:
 	$(call must_fail,formal/run.sh read_rules top-clamp,formal_top_clamp,failed assertion read_rules_proof)
 	$(call must_fail,formal/run.sh capture_gate capture-missed,formal_capture_missed,failed assertion capture_gate_proof)
 	$(call must_fail,formal/run.sh third_read spread-read,formal_spread_read,failed assertion third_read_proof)
+	$(call must_fail,formal/run.sh read_rules stale-cut,formal_stale_cut,selection contains 5 elements instead of the asserted 6: @plane_outputs)
 
 own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb formal-bad
 	$(call must_fail,scripts/four_state_sim.sh --skip-reset,four_state_skip_reset,bp_valid = x)

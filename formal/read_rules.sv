@@ -81,10 +81,12 @@ module read_rules_proof
     group_before <= group;
   end
 
-  // The sequencer's outputs are cut, so any plane values may arrive. Two
-  // rules of the specification are assumed: each group has its cycles A and B
-  // with one group number (views never overlap, by the ping-pong timing), and
-  // the bounds keep the four rows of a group within one row.
+  // The sequencer's outputs to the column schedulers are cut (active_a,
+  // plane_first, group, plane_z, plane_d and plane_curve), so any plane values
+  // may arrive. Two rules of the specification are assumed: each group has
+  // its cycles A and B with one group number (views never overlap, by the
+  // ping-pong timing), and the bounds keep the four rows of a group within
+  // one row.
   always_comb begin
     for (int column = 0; column < 2; column++) begin
       if (cycle_a_before[column] && !clk) begin

@@ -43,7 +43,7 @@ done
 # Bad inputs. Three are the survivors put into the design itself; the others
 # break what a proof rests on.
 extra=()
-before=$(cat "$tree"/rtl/* "$tree"/formal/generated/* | md5sum)
+before=$(cat "$tree"/rtl/* "$tree"/formal/generated/* "$tree/formal/$name.sby" | md5sum)
 case "$variant" in
   "") ;;
   capture-open)
@@ -80,11 +80,14 @@ case "$variant" in
     # the macro model's output also follows every write
     sed -i 's/if (REN_MUX==1'\''b1) begin/if (1'\''b1) begin/' \
       "$tree/formal/generated/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ;;
+  stale-cut)
+    # the curvature cut under its former name, which no wire has
+    sed -i 's/w:env\.dut\.plane_curve/w:env.dut.plane_step/' "$tree/formal/$name.sby" ;;
   *)
     echo "unknown variant $variant"
     exit 2 ;;
 esac
-if [ -n "$variant" ] && [ "$(cat "$tree"/rtl/* "$tree"/formal/generated/* | md5sum)" = "$before" ]; then
+if [ -n "$variant" ] && [ "$(cat "$tree"/rtl/* "$tree"/formal/generated/* "$tree/formal/$name.sby" | md5sum)" = "$before" ]; then
   echo "variant $variant changed nothing"
   exit 2
 fi
@@ -112,12 +115,12 @@ if [ -n "$variant" ]; then
     section == "[options]" && /^$/ && !done { print "depth 60\naigsmt yices"; done = 1 }
     section == "[engines]" && !/^\[/ { if (!engine) print "abc bmc3\n"; engine = 1; next }
     { print }
-  ' "$proofs/$name.sby" >"$tree/formal/$name-bad.sby"
+  ' "$tree/formal/$name.sby" >"$tree/formal/$name-bad.sby"
   sby_file=formal/$name-bad.sby
 fi
 
 cd "$tree"
 sby -f -d ../sby "$sby_file" >../sby.log 2>&1
 status=$?
-grep -E 'summary:|DONE' ../sby.log
+grep -E 'summary:|DONE|ERROR:' ../sby.log
 exit $status

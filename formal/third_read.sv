@@ -101,10 +101,11 @@ module third_read_proof
     extra_read_before <= extra_read;
   end
 
-  // The sequencer's outputs are cut. Three rules of the specification are
-  // assumed: each group has its cycles A and B with one group number, the
-  // bounds keep the rows of a group within one row, and by the ping-pong timing
-  // no macro of a pair is written while its view is read.
+  // The sequencer's outputs to the column schedulers are cut (active_a,
+  // plane_first, group, plane_z, plane_d and plane_curve). Three rules of the
+  // specification are assumed: each group has its cycles A and B with one
+  // group number, the bounds keep the rows of a group within one row, and by
+  // the ping-pong timing no macro of a pair is written while its view is read.
   logic [3:0][3:0] row;
   logic [3:0] row_min;
   logic [3:0] row_max;

@@ -296,10 +296,12 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   uses the same core) and the word
   counter of `rbn_config` cut, so that a view can end after any number of
   words, which only adds behaviour. `read_rules`
-  and `third_read` cut the plane sequencer's outputs and assume three rules of
-  the specification that are derived, not proved: two cycles per group, the
-  bounds (rows of a group within one row) and the ping-pong timing (no write
-  to a pair while its view is read). Every proof runs with `LANES` = 4.
+  and `third_read` cut the plane sequencer's outputs to the column schedulers
+  (`active_a`, `plane_first`, `group`, `plane_z`, `plane_d` and `plane_curve`)
+  and assume three rules of the specification that are derived, not proved:
+  two cycles per group, the bounds (rows of a group within one row) and the
+  ping-pong timing (no write to a pair while its view is read). Every proof
+  runs with `LANES` = 4.
 - The density rules are not checked. The hand-off GDS has no fill, and
   fill is the chip's. After a trial fill by the kit's procedures, Activ and
   every signal layer stay under the kit's 35% global minimum and Metal2's
