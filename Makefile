@@ -171,6 +171,9 @@ own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb formal-bad
 	SQUARE_SOURCE=$(PNR_DIR)/1_floorplan.odb SQUARE_TARGET=$(CHECKS_DIR)/bad/square.odb \
 	  $(OPENROAD) -exit -no_init -no_splash tests/cases/measure_targets_square.tcl >$(CHECKS_DIR)/bad/square.log 2>&1
 	$(call must_fail,MEASURE_FLOORPLAN=$(CHECKS_DIR)/bad/square.odb MEASURE_OUTLINE=$(CHECKS_DIR)/bad/square.odb $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_square,FAIL  core aspect ratio: 1.0000)
+	KEEP_OUT_SOURCE=$(PNR_DIR)/4_place.odb KEEP_OUT_TARGET=$(CHECKS_DIR)/bad/keep_out.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/cases/floorplan_keep_out.tcl >$(CHECKS_DIR)/bad/keep_out.log 2>&1
+	$(call must_fail,CHECK_PLACED=$(CHECKS_DIR)/bad/keep_out.odb $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl,floorplan_keep_out,FAIL  keep-outs: 1 cells within 40.0 um beside)
 	sed -f tests/cases/loop_slack_fast_clock.sed $(SDC_FUNC) >$(CHECKS_DIR)/bad/fast_clock.sdc
 	$(call must_fail,SDC_FUNC=$(CHECKS_DIR)/bad/fast_clock.sdc LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) $(OPENROAD) -exit -no_init -no_splash scripts/loop_slack.tcl,loop_slack_fast_clock,FAIL  loop slack u_sram_a_even: -)
 	$(call must_fail,MEASURE_OUTLINE=$(PNR_DIR)/4_place.odb MEASURE_SDC="$(SDC_FUNC) tests/cases/measure_targets_clock_slew.sdc" $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_clock_slew,FAIL  clock-path transition limit)

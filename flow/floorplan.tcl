@@ -86,7 +86,7 @@ set ring_width [expr {[[$ring_a getMaster] getWidth] / double($dbu)}]
 set ring_height [expr {[[$ring_a getMaster] getHeight] / double($dbu)}]
 
 # Keep-outs
-# Rows are cut 20 um beside every macro, so the street between the columns
+# Rows are cut 40 um beside every macro, so the street between the columns
 # carries only wires (the ring words), and 5 um along the pin edges, so the
 # capture and address registers sit close to the pins. The street is 80 um
 # wide because the ring macros' words need about 120 vertical tracks there,

@@ -58,7 +58,7 @@ set target_aspect 1.6
 set target_core {1881.12 1175.58}
 set target_die {1941.60 1213.38}
 set target_street 80.0
-set keep_out_side 20.0
+set keep_out_side [expr {$target_street / 2}]
 set keep_out_pin_edge 5.0
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set grid_wire_layers {Metal1 Metal5 TopMetal1}
