@@ -163,6 +163,12 @@ ignores input words until the third cycle after ``rst_n`` is sampled high. A
 reset is needed after power-up and after every scan shift. The macros keep
 their contents through a reset.
 
+At the levels ``kaweah_rbn``, ``kaweah_rbn_eco1`` and ``kaweah_rbn_125mhz``,
+``bp_sample`` loads the lanes' output in every cycle, and the lane datapath has
+no reset. In a four-state simulation from unknown values, ``bp_sample`` is
+therefore unknown from the end of the reset until the first valid sample. At
+``kaweah_rbn_lp`` it loads only with a valid sample and holds 0 until then.
+
 Port budgets
 ============
 
@@ -394,7 +400,9 @@ Obligations of the view-fetch unit
   takes effect at the next view.
 * Commit one ring entry (``RING_A`` then ``RING_B``) per view, in view order,
   with each ``RING_B`` at least 3 cycles before the last data word of its
-  view. Keep at most 256 entries committed and not yet used.
+  view. Keep at most 256 entries committed and not yet used. For a ``RING_B``
+  in the cycle right after a ``SYNC``, the entries that the ``SYNC`` discards
+  still count as held.
 * After losing words of a view, send ``SYNC``. Its drop count is the number
   of entries, committed or still to come, whose views will not be completed
   (0 when the lost view is sent again, 1 when the scanner has moved on and its

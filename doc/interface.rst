@@ -59,7 +59,8 @@ default 4).
      - out
      - 1
      - east
-     - With the first output group of a view (plane 0, channel 0)
+     - High with the first output group of a view (plane 0, channel 0)
+       and low in all other cycles
    * - ``bp_sample``
      - out
      - 16 x ``LANES``
@@ -316,7 +317,9 @@ Status
      - A commit (entry or placeholder) finds 256 entries held and is dropped
    * - 2
      - ``RING_BOUND``
-     - A committed entry breaks a bound and is stored flat
+     - A committed entry breaks a bound and is stored flat, also when a
+       pending discard drops it on arrival. When it finds 256 entries
+       held, only ``RING_FULL`` is set.
    * - 3
      - ``RING_PAIR``
      - A ``RING_B`` comes with no ``RING_A`` staged, or a ``RING_A`` with one
@@ -371,10 +374,13 @@ Reset
 the pipeline's output is low. ``rst_n`` must be low for at least three
 consecutive rising edges of ``clk``.
 
-Let F be the first rising edge at which ``rst_n`` is sampled low. Every
-register is reset at edge F + 2, and from then on ``bp_valid``, ``bp_first``,
-``st_error`` and ``st_ring_count`` are 0 until new traffic gives them a value.
-Outputs may still change in the two cycles after F.
+Let F be the first rising edge at which ``rst_n`` is sampled low. The
+control state (valid bits, counters, pointers, flags), the ring, the per-scan
+registers, the rebinner and the input and output registers are reset at edge
+F + 2, and from then on ``bp_valid``, ``bp_first``, ``st_error`` and
+``st_ring_count`` are 0 until new traffic gives them a value. The datapath
+registers of the view buffer, plane sequencer, read schedulers and lanes have
+no reset. Outputs may still change in the two cycles after F.
 
 Let E be the first rising edge at which ``rst_n`` is sampled high again. Words
 presented while ``rst_n`` is low, in the cycle that ends at E, and in the two
@@ -402,8 +408,11 @@ into the prefetch register fall in the same cycle, the commit is written and
 the read waits one cycle. Nothing is lost. The latest ``RING_B`` cycle above
 already allows for this wait.
 
-A commit that meets a take or a discard in the same cycle is judged on the
-count held before that cycle, so at 256 entries it is dropped.
+A commit is judged against takes and discards in stream order, with one
+exception. A ``RING_B``, or a ``RING_A`` that commits a placeholder, in the
+cycle right after a ``SYNC`` is judged on the count held before that
+``SYNC``'s discards, so with 256 entries held it is dropped and sets
+``RING_FULL``. From the second cycle after the ``SYNC`` on, stream order holds.
 
 View-buffer write and read at the ping-pong switch
 --------------------------------------------------

@@ -527,11 +527,11 @@ the OR of:
 
 Valid bits, counters, pointers and state machines are clocked by the ungated
 clock. A word left in a stage when the input pauses therefore still reaches the
-next stage, and a reset reaches all registers whatever the traffic. The gated
-groups are the rebinner datapath, the write gather, the recurrence registers of
-each column, the plane start values, the lane datapath, the per-scan registers,
-the ring's staging and prefetch registers, and the read capture and group hold
-registers of the view buffer.
+next stage, and a reset reaches every register that has one whatever the
+traffic. The gated groups are the rebinner datapath, the write gather, the
+recurrence registers of each column, the plane start values, the lane datapath,
+the per-scan registers, the ring's staging and prefetch registers, and the read
+capture and group hold registers of the view buffer.
 
 Each gate is open in every cycle in which ``rst`` is high, and otherwise
 exactly in the cycles of the table below. A gate that opens more often costs
@@ -597,12 +597,17 @@ Reset
 =====
 
 ``rst_n`` is sampled into a two-flop pipeline in ``rbn_ingress``, and the
-internal reset ``rst`` (active high) is its second stage. All registers are
-reset synchronously, including the gated ones, whose gates open on ``rst``.
-The macros' contents are kept. The minimum reset is three cycles (the pipeline
-depth plus one), and the ports ignore ``vf_valid`` until the reset has passed
-the pipeline. The behaviour seen at the ports is given in the interface
-specification.
+internal reset ``rst`` (active high) is its second stage. The control state
+(valid bits, counters, pointers, flags), the ring, the per-scan registers, the
+rebinner and the input and output registers are reset synchronously, the gated
+ones through gates that open on ``rst``. The datapath registers of the view
+buffer, the plane sequencer, the read schedulers and the lanes have no reset.
+These are the write gather and its address, the read capture and group hold
+registers, the plane start values, the recurrence registers (``z``, ``d``,
+``curve`` and ``third_half``) and the lane datapath. The macros' contents are
+kept. The minimum reset is three cycles (the pipeline depth plus one), and the
+ports ignore ``vf_valid`` until the reset has passed the pipeline. The
+behaviour seen at the ports is given in the interface specification.
 
 A reset clears the view in progress, the word counter, the pair bit, the
 readable state of both pairs, the read schedule, the ring's pointers, count,
