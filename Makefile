@@ -42,16 +42,16 @@ $(SYNTH_NETLIST): $(RTL) design.json flow/synth.tcl
 	@cat $(SYNTH_DIR)/$(TOP).cells.txt
 
 # The hand-off views come from the ECO level's database, the block that the
-# chip takes (eco/eco1.mk).
+# chip takes at 120 MHz (eco/eco1.mk).
 ECO1_DIR := build/eco1
-VIEW_DB := $(ECO1_DIR)/pnr/1_eco1.odb
-VIEW_GDS := $(ECO1_DIR)/pnr/2_final.gds
+VIEW_DB := $(ECO1_DIR)/pnr/7_eco.odb
+VIEW_GDS := $(ECO1_DIR)/pnr/8_final.gds
 
 # A patched copy of the sources: $(1) its folder, $(2) the patches in order
 define patched_copy
 	rm -rf $(1)
 	mkdir -p $(1)/tests
-	cp -r rtl tb model design.json $(1)/
+	cp -r rtl tb model design.json formal $(1)/
 	cp -r tests/cases $(1)/tests/
 	for patch in $(2); do patch -p1 --no-backup-if-mismatch -d $(1) <$$patch || exit 1; done
 endef
@@ -89,30 +89,28 @@ early: $(PNR_DIR)/4_place.odb
 ci:
 	bash .ci/run
 
-# The four levels are signed off side by side. The grade's and the low-power
-# level's layouts run beside the base's, and the ECO stage is built while the
-# base is judged.
+# The four levels are laid out and signed off side by side. The grade and
+# the low-power level take the ECO level's LEF and Liberty in their drop-in
+# checks, so the own checks wait for all four.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := build/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory g125-signoff >$(SIGNOFF_LOGS)/signoff_g125.out 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory eco1-signoff >$(SIGNOFF_LOGS)/signoff_eco1.out 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory g125-signoff >$(SIGNOFF_LOGS)/signoff_g125.out 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory lp-signoff >$(SIGNOFF_LOGS)/signoff_lp.out 2>&1 & low_power=$$!; \
 	  status=0; $(MAKE) --no-print-directory base-signoff || status=1; \
-	  wait $$grade || status=1; wait $$low_power || status=1; \
-	  tail -n 1 $(SIGNOFF_LOGS)/signoff_g125.out $(SIGNOFF_LOGS)/signoff_lp.out; \
-	  $(MAKE) --no-print-directory own-checks own-checks-bad loop-slack eco1-checks check-views-bad \
+	  wait $$eco || status=1; wait $$grade || status=1; wait $$low_power || status=1; \
+	  tail -n 1 $(SIGNOFF_LOGS)/signoff_eco1.out $(SIGNOFF_LOGS)/signoff_g125.out $(SIGNOFF_LOGS)/signoff_lp.out; \
+	  $(MAKE) --no-print-directory own-checks own-checks-bad loop-slack eco1-checks eco1-checks-bad check-views-bad \
 	    g125-checks g125-checks-bad lp-checks lp-checks-bad manifest manifest-bad || status=1; \
 	  exit $$status
 
 base-signoff: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record >$(SIGNOFF_LOGS)/signoff_base.out 2>&1 & base=$$!; \
-	  $(MAKE) --no-print-directory eco1-signoff >$(SIGNOFF_LOGS)/signoff_eco1.out 2>&1 & eco=$$!; \
-	  status=0; wait $$base || status=1; wait $$eco || status=1; \
-	  tail -n 1 $(SIGNOFF_LOGS)/signoff_base.out $(SIGNOFF_LOGS)/signoff_eco1.out; \
-	  exit $$status
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record >$(SIGNOFF_LOGS)/signoff_base.out 2>&1; status=$$?; \
+	  tail -n 1 $(SIGNOFF_LOGS)/signoff_base.out; exit $$status
 
 # Own sign-off scripts, results under build/checks
 CHECKS_DIR := build/checks
@@ -254,13 +252,13 @@ integration-figures: density-trial
 	@for file in kaweah_rbn_slow.spef kaweah_rbn_fast.spef kaweah_rbn_slow.lib kaweah_rbn_fast.lib; do \
 	  test -f $(VIEW_DIR)/$$file || { echo "integration-figures: no $(VIEW_DIR)/$$file, make views first"; exit 1; }; \
 	done
-	FINAL_DB=$(VIEW_DB) $(OPENROAD) -exit -no_init -no_splash scripts/pin_table.tcl >$(PNR_DIR)/logs/figures_pins.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/logs/figures_pins.log; exit 1; }
+	FINAL_DB=$(VIEW_DB) $(OPENROAD) -exit -no_init -no_splash scripts/pin_table.tcl >$(ECO1_PNR)/logs/figures_pins.log 2>&1 \
+	  || { tail -20 $(ECO1_PNR)/logs/figures_pins.log; exit 1; }
 	for corner in slow fast; do \
 	  FIGURE_CORNER=$$corner FINAL_DB=$(VIEW_DB) $(OPENROAD) -exit -no_init -no_splash scripts/port_timing.tcl \
-	    >$(PNR_DIR)/logs/figures_$$corner.log 2>&1 || { tail -20 $(PNR_DIR)/logs/figures_$$corner.log; exit 1; }; \
+	    >$(ECO1_PNR)/logs/figures_$$corner.log 2>&1 || { tail -20 $(ECO1_PNR)/logs/figures_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/integration_tables.py $(VIEW_DIR) $(PNR_DIR)/scan_chains.txt
+	python3 scripts/integration_tables.py $(VIEW_DIR) $(ECO1_PNR)/scan_chains.txt
 
 # Worst slack by path class on a signed-off level, for example
 # make path-classes CLASS_OUT=build/signoff/kaweah_rbn CLASS_SDC=build/g125/constraints/kaweah_rbn_func.sdc

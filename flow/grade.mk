@@ -3,7 +3,7 @@
 G125_DIR := build/g125
 G125_PERIOD := 8.0
 G125_SRC := $(G125_DIR)/src
-G125_PATCHES := eco/padding.patch grade/weight_select.patch
+G125_PATCHES := eco/padding.patch eco/ring_prefetch.patch grade/weight_select.patch
 G125_CONFIG := signoff/kaweah_rbn_125mhz.toml
 G125_SDC := $(G125_DIR)/constraints/kaweah_rbn_func.sdc
 G125_SYNTH := $(G125_DIR)/synth/kaweah_rbn.v
@@ -18,7 +18,7 @@ G125_SIGNOFF_OUT := build/signoff/kaweah_rbn_125mhz
 
 # Sources: the frozen RTL with each patch applied in turn
 $(G125_DIR)/design.json: flow/grade.mk $(G125_PATCHES) $(RTL) design.json model/rbn_model.py model/test_rbn_model.py \
-    tb/kaweah_rbn_tb.sv tests/cases/gen_cases.py scripts/eco_design.py
+    tb/kaweah_rbn_tb.sv tests/cases/gen_cases.py scripts/eco_design.py $(wildcard formal/*)
 	$(call patched_copy,$(G125_SRC),$(G125_PATCHES))
 	python3 scripts/eco_design.py $(G125_SRC) $@ --period $(G125_PERIOD) --sdc $(G125_SDC)
 

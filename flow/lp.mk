@@ -3,7 +3,7 @@
 
 LP_DIR ?= build/lp
 LP_SRC := $(LP_DIR)/src
-LP_PATCHES := eco/padding.patch lp/low_power.patch
+LP_PATCHES := eco/padding.patch eco/ring_prefetch.patch lp/low_power.patch
 LP_CONFIG := signoff/kaweah_rbn_lp.toml
 LP_SYNTH := $(LP_DIR)/synth/kaweah_rbn.v
 LP_PNR := $(LP_DIR)/pnr
@@ -26,12 +26,9 @@ LP_ECO_FLOW = LOOP_MARGIN=$(LP_LOOP_MARGIN)
 .PHONY: lp-src lp-synth lp-place lp-cts lp-layout lp-views lp-bench lp-model-test lp-formal
 .PHONY: lp-signoff lp-checks lp-checks-bad lp-path-classes lp-power lp-figures
 
-# The power patch also changes the proofs, so the copy takes formal/ before it.
 $(LP_DIR)/design.json: flow/lp.mk $(LP_PATCHES) $(RTL) design.json model/rbn_model.py model/test_rbn_model.py \
     tb/kaweah_rbn_tb.sv tests/cases/gen_cases.py scripts/eco_design.py $(wildcard formal/*)
-	$(call patched_copy,$(LP_SRC),eco/padding.patch)
-	cp -r formal $(LP_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(LP_SRC) <lp/low_power.patch
+	$(call patched_copy,$(LP_SRC),$(LP_PATCHES))
 	python3 scripts/eco_design.py $(LP_SRC) $@
 
 lp-src: $(LP_DIR)/design.json

@@ -6,7 +6,7 @@
 #
 # FORMAL_SOURCE names another source folder, with its own rtl/ and design.json
 # (a patched copy), and the proofs then run under build/formal/FOLDER. Where
-# that folder also has a formal/ (the low-power level's), its proofs are used.
+# that folder also has a formal/ (every patched copy has), its proofs are used.
 
 set -u
 cd "$(dirname "$0")/.."

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes the design description of a level whose sources are a patched copy.
 
-Usage: eco_design.py SOURCE_DIR OUTPUT_JSON [--period NS] [--sdc PATH]
+Usage: eco_design.py SOURCE_DIR OUTPUT_JSON [--period NS] [--sdc PATH] [--only-test NAME]
 
 Every path of SOURCE_DIR/design.json is taken into SOURCE_DIR, and each bench
 run reads its cases from SOURCE_DIR/tests/cases. A speed grade gives its
@@ -20,6 +20,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--period", type=float)
     parser.add_argument("--sdc")
+    parser.add_argument("--only-test")
     args = parser.parse_args()
     source = pathlib.Path(args.source)
     output = pathlib.Path(args.output)
@@ -44,6 +45,10 @@ def main():
     bench["data"] = [moved(path) for path in bench["data"]]
     cases = f"+cases={source / 'tests/cases'}"
     bench["plusargs"] = [f"{cases} {plusargs}" for plusargs in bench["plusargs"]]
+    if args.only_test:
+        bench["plusargs"] = [run for run in bench["plusargs"] if f"+test={args.only_test}" in run.split()]
+        if len(bench["plusargs"]) != 1:
+            raise SystemExit(f"eco_design: no single bench run +test={args.only_test}")
     design["spec"] = "doc/spec.rst"
     design["model"] = moved(design["model"])
     output.write_text(json.dumps(design, indent=2) + "\n")
