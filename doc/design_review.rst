@@ -86,10 +86,15 @@ the architecture was changed for each. Bench runs are named by their plusargs.
      - The ring macros are single-port. A commit and the read of the next
        entry could fall in one cycle, and one access was lost.
      - medium
-     - The next entry is prefetched into a register. A commit has priority and
-       the read waits one cycle.
+     - The next entry is prefetched into a register. A commit has priority,
+       and an entry committed with no entry held ahead of it goes into the
+       prefetch register from its write data, so commits behind a view's own
+       ``RING_B`` cannot delay it (Engineering change 2, at the levels handed
+       to the chip; at the base the read waits one cycle per commit).
      - ``+test=ring_offsets`` (commits at each cycle offset around a view's
-       last word)
+       last word, and one or two lone ``RING_B`` packets right behind the
+       view's own entry); ``make eco1-checks-bad`` shows that it fails on the
+       frozen ``rbn_ring.sv``
    * - 8
      - The two halves of an entry were decided separately. With the ring
        full, the first packet was dropped and the second committed a stale

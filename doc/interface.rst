@@ -403,10 +403,18 @@ Where requests meet
 Ring commit and prefetch read
 -----------------------------
 
-The ring macros are single-port. When a commit and the read of the next entry
-into the prefetch register fall in the same cycle, the commit is written and
-the read waits one cycle. Nothing is lost. The latest ``RING_B`` cycle above
-already allows for this wait.
+The ring macros are single-port, and a commit always takes the port. An entry
+committed with no other entry held ahead of it goes into the prefetch register
+from its write data and needs no read, so the packets after its ``RING_B``
+cannot delay it. Any other entry is read when the prefetch register empties,
+at a take or a discard, and each commit in that cycle or the next ones delays
+the read by one cycle. A read that waits in this way has the 4,096 words of the
+next view to land, so nothing is lost.
+
+The base level ``kaweah_rbn`` (the frozen RTL) reads every entry from the
+macros. There a commit in each of the cycles right after a view's own
+``RING_B`` delays its read by one cycle, so the ``RING_B`` must come one cycle
+earlier per such commit (specification, Engineering change 2).
 
 A commit is judged against takes and discards in stream order, with one
 exception. A ``RING_B``, or a ``RING_A`` that commits a placeholder, in the

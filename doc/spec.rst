@@ -281,9 +281,14 @@ dropped.
 The ring has a write pointer, a read pointer (8 bits each) and a count (9
 bits). Whenever the prefetch register is empty and the macros hold an entry
 that has not been prefetched, the ring reads it. The macros are single-port, so
-a commit in the same cycle wins and the read waits one cycle. The entry at the
-head of the ring is the one in the prefetch register or, with the register
-empty, the oldest committed entry.
+a commit in the same cycle wins and the read waits one cycle. An entry that
+is committed with no entry left ahead of it, after that cycle's take, discards
+and skips, is loaded into the prefetch register from its write data in its
+commit cycle instead, and counted as read in the next cycle. It lands when a
+read without a wait would have, so commits behind it cannot push it past its
+take (Engineering change 2). The entry at the head of the ring is the one in
+the prefetch register or, with the register empty, the oldest committed
+entry.
 
 When ``rbn_config`` accepts the last data word of a view it raises ``take``,
 and the view takes the head:
@@ -567,7 +572,8 @@ that an earlier event holds open. With ``scan_en`` high every gate is open.
      - a ``RING_B`` packet is in the input register
    * - ``u_ring.u_prefetch_gate``
      - prefetch register
-     - the ring macros were read at the edge before
+     - the ring macros were read at the edge before, or an entry is committed
+       with none held ahead of it (Engineering change 2)
    * - ``u_plane_seq.u_gate``
      - plane start values
      - an entry is handed over (``entry_valid``), in the cycle after, and in
@@ -904,10 +910,14 @@ packet. It is ignored, whatever its other bits, and sets no flag. Every other
 unknown opcode still sets ``BAD_PACKET``, and nothing else changes. The
 behaviour at the ports is in the interface specification under Packets.
 
-The change is made after the base layout was signed off, as a metal-only ECO
-on spare cells. The base's RTL and flow scripts stay as they are, so the base
-database is rebuilt exactly. The level with the change is
-``kaweah_rbn_eco1``.
+The change was first made after the base layout was signed off, as a
+metal-only ECO on spare cells, and releases 1.2 to 1.4 handed off that
+database. Since Engineering change 2 needs new cells, the ECO level
+``kaweah_rbn_eco1`` now carries this change in its RTL and is laid out again.
+The netlist change and the ECO flow below describe the metal-only ECO, which
+``flow/eco1.tcl`` still holds and which runs at commit ``3e39757`` (``make
+eco1-gds``). The base's RTL and flow scripts stay as they are, so the base
+database is rebuilt exactly.
 
 RTL
 ---
@@ -972,13 +982,48 @@ detailed route) on Metal1 to Metal5 and writes its own database, DEF, GDS
 and extraction. No cell is added, removed, moved or resized, and fill and
 the power grid are untouched.
 
-``signoff/kaweah_rbn_eco1.toml`` includes the same locked limits as the base.
-Its ``[frozen]`` table starts from the base's signed-off database and keeps
-the base layers, ports, pins, outline and clock tree, and it holds TopVia1
-to TopMetal2, so that only Metal1 to Metal5 and their vias may change.
-``rtl`` compares with the patched RTL, ``equiv`` with the patched RTL's own
-synthesis, and the bench is the patched bench. Goals on the ``[frozen]`` figures hold the ECO to zero cells added,
-removed, moved and resized.
+At that commit ``signoff/kaweah_rbn_eco1.toml`` has a ``[frozen]`` table
+that starts from the base's signed-off database and keeps the base layers,
+ports, pins, outline and clock tree, holds TopVia1 to TopMetal2, and has
+goals of zero cells added, removed, moved and resized.
+
+Engineering change 2: ring prefetch
+===================================
+
+An entry whose ``RING_B`` comes 3 cycles before its view's last word is read
+in the last cycle that still reaches the take. In the frozen RTL a commit
+always takes the macro port first, so each commit in the cycles right after
+that ``RING_B`` delays the read by one cycle, and the entry then misses its
+take. The base level keeps this behaviour.
+
+``eco/ring_prefetch.patch`` changes ``rbn_ring`` so that an entry committed
+with no entry left ahead of it goes into the prefetch register from its write
+data (the bits written to both macros) in its commit cycle. A flag marks it,
+and in the next cycle, when its read would have been issued, it is counted as
+read without using the port. The prefetch register is thus full at the same
+edge as before, so an entry whose ``RING_B`` is one cycle too late still
+misses its take. The macros are still written, so pointers and count are
+unchanged. The ring gains two flip-flops, a 97-bit multiplexer in front of the
+prefetch register and the compare of the count after removals with zero. The
+prefetch gate also opens on such a commit, and ``gate_rules`` proves the new
+rule.
+
+The patch applies after Engineering change 1 at the levels handed to the
+chip: ``kaweah_rbn_eco1``, ``kaweah_rbn_125mhz`` and ``kaweah_rbn_lp``. The
+base keeps the frozen RTL and cases. The patch also extends the bench case
+``ring_offsets`` with three parts, each from an empty ring: the view's own
+``RING_A`` and ``RING_B`` at T-4 and T-3 and a lone ``RING_B`` at T-2
+(T is the cycle of the last word), the same with lone ``RING_B`` packets at
+T-2 and T-1, and a control with the view's own ``RING_B`` at T-2. The
+expected output comes from the reference model, which applies the 3-cycle rule
+without a wait. ``make eco1-checks-bad`` runs the extended case on the ECO
+level's sources with the frozen ``rbn_ring.sv``, where it must fail (view 22,
+in the first part, gives no ``bp_valid``).
+
+``kaweah_rbn_eco1`` is laid out by the base's scripts from its own netlist, on
+the base's outline, pins and macro places, as the speed grade and the
+low-power level are. Its configuration has no ``[frozen]`` table, and its own
+checks compare its LEF with an abstract of the base's database, pin for pin.
 
 125 MHz speed grade
 ===================

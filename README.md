@@ -202,31 +202,31 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (also `make ci`), in four lanes side by side: lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation, on the ECO level the patched model tests and bench, its synthesis and its early sign-off run, on the grade its bench, the proofs on its RTL, its synthesis and its early sign-off run at 8.0 ns, and the same four on the low-power level |
+| `bash .ci/run` | the landing checks (also `make ci`), in four lanes side by side: lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation, on the ECO level the patched model tests and bench, the proofs on its RTL, its synthesis and its early sign-off run, on the grade its bench, the proofs on its RTL, its synthesis and its early sign-off run at 8.0 ns, and the same four on the low-power level |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, spare cells, placement, scan stitching |
 | `make cts route eco gds` | clock tree, routing, the timing ECO stage on an extraction of the routed database, and the GDS of that stage's database, the base level's final one |
 | `make views` | the hand-off views in `build/pnr/views`, from the ECO level's database: its signed-off GDS without fill, LEF with antenna figures, netlists with and without physical cells, SDC of each mode, SPEF and Liberty for the slow and fast corners, each checked; doc/integration.rst |
 | `make integration-figures` | the tables of doc/integration.rst from the views, including `make density-trial`, the layer densities after a trial fill by the kit's fill procedures (half an hour on one thread) |
-| `make eco1-src eco1-model-test` | the ECO level's sources: `eco/padding.patch` applied to a copy in `build/eco1/src`, and the patched model's unit tests |
-| `make eco1-bench` | the patched bench through `signoff --only design,bench` on `signoff/kaweah_rbn_eco1.toml` |
-| `make eco1 eco1-gds eco1-synth` | the metal-only ECO stage on the base's final database (`flow/eco1.tcl`), its GDS, and the synthesis of the patched RTL that `equiv` compares with |
-| `make signoff` | everything from a clean checkout: the base to GDS and, beside it, the grade and the low-power level to GDS; then `signoff run` on the base, the ECO stage and `signoff run` on the ECO level with the views written from its database, and `signoff run` on the grade and on the low-power level with their views, side by side at five jobs each; then the project's own checks on all four levels and the hand-off manifest |
-| `make eco1-checks` | the own checks on the ECO level: four-state reset and the proofs on the patched RTL, scan shift, outline and floorplan on its database, loop slack |
+| `make eco1-src eco1-model-test` | the ECO level's sources: `eco/padding.patch` and `eco/ring_prefetch.patch` applied to a copy in `build/eco1/src`, and the patched model's unit tests |
+| `make eco1-bench eco1-formal` | the patched bench through `signoff --only design,bench` on `signoff/kaweah_rbn_eco1.toml`, and the proofs on the patched RTL |
+| `make eco1-synth eco1-layout` | the ECO level's synthesis and its layout by the base's stages in `build/eco1/pnr` |
+| `make signoff` | everything from a clean checkout: the base, the ECO level, the grade and the low-power level laid out to GDS side by side, each followed by its `signoff run` (the ECO level, the grade and the low-power level with their views written meanwhile); then the project's own checks on all four levels and the hand-off manifest |
+| `make eco1-checks eco1-checks-bad` | the own checks on the ECO level: four-state reset and the proofs on the patched RTL, scan shift, outline and floorplan on its database, loop slack, its LEF against an abstract of the base's database (`make base-lef`) and the path classes; and the extended `ring_offsets` case on the level's sources with the frozen `rbn_ring.sv`, and the LEF check on a moved pin, each of which must fail |
 | `make loop-slack` | the row-position loop's slack at each macro on sign-off's database |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
 | `make formal` | the proofs in `formal/` (SymbiYosys), each in `build/formal/NAME`; an undecided proof fails |
 | `make formal-bad` | each proof on a copy of the RTL or of a model that is changed to break it |
 | `make own-checks own-checks-bad` | the own checks, and each check on its bad input (the proofs included) |
-| `make g125-src g125-bench g125-synth g125-layout` | the grade's sources (the frozen RTL with `eco/padding.patch` and `grade/weight_select.patch`), its bench, its synthesis, and its layout by the base's stages in `build/g125/pnr` with the SDC written at 8.0 ns (`make g125-sdc`) |
+| `make g125-src g125-bench g125-synth g125-layout` | the grade's sources (the frozen RTL with `eco/padding.patch`, `eco/ring_prefetch.patch` and `grade/weight_select.patch`), its bench, its synthesis, and its layout by the base's stages in `build/g125/pnr` with the SDC written at 8.0 ns (`make g125-sdc`) |
 | `make g125-signoff` | the grade's layout, `signoff run` on it and its views in `build/g125/pnr/views` |
 | `make g125-checks g125-checks-bad` | the own checks on the grade: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack at 8.0 ns, its LEF and clock insertion against the base's (`scripts/check_lef_dropin.py`), and the path classes; and the drop-in check on a moved pin, a grown outline and a late model |
 | `make path-classes` | worst slack by path class on a signed-off level (`scripts/path_classes.tcl`) |
 | `make g125-figures` | the grade's pin, clock and port timing tables for doc/integration.rst |
 | `make manifest manifest-bad` | `build/manifest.txt`: SHA-256 of each level's hand-off views (GDS, LEF, Liberty slow and fast, both netlists, SPEF slow and fast, SDC of both modes), each handed-off GDS held to the sum that sign-off recorded for the GDS it judged (`scripts/handoff_manifest.py`); and the same on the ECO level's views with the base's GDS, which must fail |
 | `make release` | `signoff run --release` on all four levels side by side at four jobs each, in `build/signoff-release`, then the manifest with those reports too |
-| `make lp-src lp-bench lp-formal lp-synth lp-layout` | the low-power level's sources (the frozen RTL with `eco/padding.patch`, a copy of `formal/`, then `lp/low_power.patch`), its bench, the proofs on its RTL with `lane_gates`, its synthesis, and its layout by the base's stages in `build/lp/pnr` |
+| `make lp-src lp-bench lp-formal lp-synth lp-layout` | the low-power level's sources (the frozen RTL and `formal/` with `eco/padding.patch`, `eco/ring_prefetch.patch` and `lp/low_power.patch`), its bench, the proofs on its RTL with `lane_gates`, its synthesis, and its layout by the base's stages in `build/lp/pnr` |
 | `make lp-signoff` | the low-power level's layout, `signoff run` on it and its views in `build/lp/pnr/views` |
 | `make lp-checks lp-checks-bad` | the own checks on the low-power level: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack, its LEF and clock insertion against the base's, the path classes and the power breakdown; and the drop-in check on a moved pin, `lane_gates` on three gates held open, and the power breakdown without the workload's length and on the base's netlist |
 | `make lp-power POWER_OUT=build/signoff/NAME` | power by unit, clock domain, register group and macro access from a sign-off run's power folder (`scripts/power_breakdown.py`) |
@@ -241,8 +241,8 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `tb/`, `tests/cases/` | self-checking testbench and its cases, made by `tests/cases/gen_cases.py` from the model |
 | `model/` | bit-exact reference model in Python and its unit tests |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `Makefile` and `flow/pnr.mk`; `flow/spares.tcl` places the spare cells and `flow/eco1.tcl` is the metal-only ECO |
-| `eco/` | the ECO level's change as a patch to the frozen sources, and its make rules |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, driven by `Makefile` and `flow/pnr.mk`; `flow/spares.tcl` places the spare cells. `flow/eco1.tcl` is the metal-only form of ECO 1 that releases 1.2 to 1.4 used; no make rule runs it now, and it runs at commit `3e39757` (`make eco1-gds`) |
+| `eco/` | the ECO level's two changes as patches to the frozen sources (`padding.patch`, `ring_prefetch.patch`), and its make rules |
 | `grade/` | the 125 MHz grade's own patch to the frozen sources; its make rules are `flow/grade.mk` |
 | `lp/` | the low-power level's patch to the ECO level's sources and proofs; its make rules are `flow/lp.mk` |
 | `scripts/` | own checks: floorplan and scan targets, four-state simulation, scan shift, outline measurement |
