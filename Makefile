@@ -91,7 +91,8 @@ ci:
 
 # The four levels are laid out and signed off side by side. The grade and
 # the low-power level take the ECO level's LEF and Liberty in their drop-in
-# checks, so the own checks wait for all four.
+# checks, so the own checks wait for all four, and each of them runs even
+# when another fails.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := build/logs
 
@@ -103,7 +104,7 @@ signoff:
 	  status=0; $(MAKE) --no-print-directory base-signoff || status=1; \
 	  wait $$eco || status=1; wait $$grade || status=1; wait $$low_power || status=1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/signoff_eco1.out $(SIGNOFF_LOGS)/signoff_g125.out $(SIGNOFF_LOGS)/signoff_lp.out; \
-	  $(MAKE) --no-print-directory own-checks own-checks-bad loop-slack eco1-checks eco1-checks-bad check-views-bad \
+	  $(MAKE) -k --no-print-directory own-checks own-checks-bad loop-slack eco1-checks eco1-checks-bad check-views-bad \
 	    g125-checks g125-checks-bad lp-checks lp-checks-bad manifest manifest-bad || status=1; \
 	  exit $$status
 

@@ -127,24 +127,22 @@ proc remove_failing_rebuffer_runs {} {
     if {$driver ne "NULL" && [lsearch -exact $names [[$driver getInst] getName]] >= 0} {
       continue
     }
-    # The first cell of a run: follow the run to its last cell.
-    set last $inst
-    while {1} {
-      set next ""
-      foreach iterm [[[$last findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [lsearch -exact $names [[$iterm getInst] getName]] >= 0} {
-          set next [$iterm getInst]
-        }
-      }
-      if {$next eq ""} {
-        break
-      }
-      set last $next
-    }
+    # The first cell of a run: every load on the run's nets that is not in
+    # the run moves, the branches from its inner nets as well as its end.
     set loads {}
-    foreach iterm [[[$last findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+      set cell [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[lsearch -exact $names [[$iterm getInst] getName]] >= 0} {
+          lappend queue [$iterm getInst]
+        } else {
+          lappend loads $iterm
+        }
       }
     }
     foreach iterm $loads {
@@ -306,6 +304,54 @@ proc size_loop_paths {margin} {
   return $resized
 }
 
+# Slow drivers on failing paths
+# A gate that has no larger size can be left driving a long wire alone. In
+# the low-power level's first build with ECO 2, an xor2_1 drove 97 fF at
+# 1.26 ns of slew on a ring path that missed by 0.035 ns. With SLOW_SLEW set
+# (ns), each such driver on a path under the setup margin gets a buf_4 beside
+# it, which takes over its net. Unset, as at the base, the step does nothing.
+proc buffer_slow_drivers {margin slew_limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set seen [dict create]
+  set inserted 0
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1 -corner slow]
+  set drivers {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $slew_limit} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $seen $name]} {
+        continue
+      }
+      dict set seen $name 1
+      # Registers, clock gates and macros are left alone, and a gate that
+      # can be sized up was left as it is by the sizing repair.
+      set master [get_property [get_lib_cells -of_objects $cell] name]
+      if {[string match *df* $master] || [string match *gcp* $master] || [get_property $cell is_memory]
+          || [next_size $cell] ne ""} {
+        continue
+      }
+      lappend drivers [list $name $pin [get_property $pin slew_max]]
+    }
+  }
+  foreach driver $drivers {
+    lassign $driver name pin slew
+    set inst [$block findInst [string map {\\ {}} $name]]
+    lassign [$inst getLocation] x y
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slow_buf_$inserted -net_name eco_slow_net_$inserted
+    puts [format "eco: %s at %.2f ns of slew gets eco_slow_buf_%d" $name $slew $inserted]
+    incr inserted
+  }
+  return $inserted
+}
+
 proc route_eco {report} {
   detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
 }
@@ -333,6 +379,9 @@ set run_drivers [remove_failing_rebuffer_runs]
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "sizeup"
 if {[info exists ::env(LOOP_MARGIN)] && $::env(LOOP_MARGIN) ne ""} {
   puts "eco: [size_loop_paths $::env(LOOP_MARGIN)] cells on the loop sized up"
+}
+if {[info exists ::env(SLOW_SLEW)] && $::env(SLOW_SLEW) ne ""} {
+  puts "eco: [buffer_slow_drivers 0.2 $::env(SLOW_SLEW)] slow drivers buffered"
 }
 unset_case_analysis [get_ports scan_en]
 

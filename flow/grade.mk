@@ -91,8 +91,8 @@ g125-checks: $(G125_DIR)/design.json
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory loop-slack SDC_FUNC=$(G125_SDC) LOOP_DB=$(G125_SIGNOFF_OUT)/layout/final.odb \
 	  LOOP_SPEF=$(G125_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=build/checks/g125
-	python3 scripts/check_lef_dropin.py $(BASE_LEF) $(G125_LEF) $(DROPIN_LIBS)
 	$(MAKE) --no-print-directory g125-path-classes
+	python3 scripts/check_lef_dropin.py $(BASE_LEF) $(G125_LEF) $(DROPIN_LIBS)
 
 g125-path-classes:
 	$(MAKE) --no-print-directory path-classes CLASS_OUT=$(G125_SIGNOFF_OUT) CLASS_SDC=$(G125_SDC) CHECKS_DIR=build/checks/g125

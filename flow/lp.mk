@@ -16,12 +16,14 @@ LP_SIGNOFF_OUT := build/signoff/kaweah_rbn_lp
 # tree's top buffers and delay buffers are drive 8 rather than 16, the
 # wedge's product registers are clocked two buffers after their leaf, and the
 # timing ECO sizes the row-position loop's cells up to the level's +0.30 ns
-# margin with 0.02 ns to spare.
+# margin with 0.02 ns to spare and buffers a gate with no larger size that it
+# finds driving more than 0.8 ns of slew on a path under its setup margin.
 LP_CTS_ROOT_BUFFER ?= sg13g2_buf_8
 LP_PRODUCT_SKEW_BUFFERS ?= 2
 LP_LOOP_MARGIN ?= 0.32
+LP_SLOW_SLEW ?= 0.8
 LP_FLOW = CTS_ROOT_BUFFER=$(LP_CTS_ROOT_BUFFER) PRODUCT_SKEW_BUFFERS=$(LP_PRODUCT_SKEW_BUFFERS)
-LP_ECO_FLOW = LOOP_MARGIN=$(LP_LOOP_MARGIN)
+LP_ECO_FLOW = LOOP_MARGIN=$(LP_LOOP_MARGIN) SLOW_SLEW=$(LP_SLOW_SLEW)
 
 .PHONY: lp-src lp-synth lp-place lp-cts lp-layout lp-views lp-bench lp-model-test lp-formal
 .PHONY: lp-signoff lp-checks lp-checks-bad lp-path-classes lp-power lp-figures
@@ -105,9 +107,9 @@ lp-checks: $(LP_DIR)/design.json
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 	$(MAKE) --no-print-directory loop-slack LOOP_DB=$(LP_SIGNOFF_OUT)/layout/final.odb \
 	  LOOP_SPEF=$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=build/checks/lp
-	python3 scripts/check_lef_dropin.py $(BASE_LEF) $(LP_LEF) $(LP_DROPIN_LIBS)
 	$(MAKE) --no-print-directory lp-path-classes
 	$(MAKE) --no-print-directory lp-power POWER_OUT=$(LP_SIGNOFF_OUT) CHECKS_DIR=build/checks/lp
+	python3 scripts/check_lef_dropin.py $(BASE_LEF) $(LP_LEF) $(LP_DROPIN_LIBS)
 
 lp-path-classes:
 	$(MAKE) --no-print-directory path-classes CLASS_OUT=$(LP_SIGNOFF_OUT) CHECKS_DIR=build/checks/lp
