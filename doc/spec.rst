@@ -1022,8 +1022,10 @@ in the first part, gives no ``bp_valid``).
 
 ``kaweah_rbn_eco1`` is laid out by the base's scripts from its own netlist, on
 the base's outline, pins and macro places, as the speed grade and the
-low-power level are. Its configuration has no ``[frozen]`` table, and its own
-checks compare its LEF with an abstract of the base's database, pin for pin.
+low-power level are. Its configuration's ``[frozen]`` table starts from the
+base's final database and keeps the ports, pins, pin order, outline and the
+TopVia1 to TopMetal2 layers of the supply straps, and its own checks compare
+its LEF with an abstract of the base's database, pin for pin.
 
 125 MHz speed grade
 ===================
@@ -1223,8 +1225,10 @@ close it.
   ECO with its 0.2 ns margin on the extraction. The ECO also takes out a
   run of five or more rebuffer cells that lies on a failing path (the route
   stage's repair left 28 in series on column A's row recurrence in
-  grade-3, -0.25 ns), and gives a driver over its capacitance limit the
-  next drive strength. Neither finds anything to change at the base.
+  grade-3, -0.25 ns), moving every load on the run's nets, branches
+  included, to the net that drove it, and gives a driver over its
+  capacitance limit the next drive strength. Neither finds anything to
+  change at the base.
 
 Placement is judged per class: the placed timing at the slow corner, with
 the scan flops, clock gates, derate and uncertainty in, within about 3% of
@@ -1363,8 +1367,13 @@ and spare clusters at 8.333 ns, with two settings of its own
   on the row-position loop's worst path into each macro up, one at a time,
   until the path has 0.32 ns on the ECO's extraction, the margin below and
   0.02 ns to spare. Release 1.4's level was built without it and left
-  +0.256 ns at ``u_sram_b_odd``; development run lp-3 sized one ``nand2``
-  and gave +0.345 to +0.484 ns at the four macros (runs/power-1.rst).
+  +0.256 ns at ``u_sram_b_odd`` (runs/power-1.rst).
+* ``SLOW_SLEW=0.8`` (since ECO 2): the timing ECO gives a gate that has no
+  larger size in the kit, and that drives more than 0.8 ns of slew on a path
+  under the 0.2 ns setup margin, a ``buf_4`` beside it that takes over its
+  net. The level's first build with ECO 2 missed setup by 0.035 ns on a ring
+  path where an ``xor2_1`` drove 97 fF at 1.26 ns of slew
+  (runs/route-15.rst).
 
 A clock net with more than eight loads is split behind buffers of seven
 loads at most (``flow/cts.tcl``). Only this level has one: its 64
@@ -1387,12 +1396,13 @@ path class, +0.30 ns on the row-position loop at each macro and +0.03 ns of
 hold at the fast corner. A figure below one of these is listed as a miss in
 the run record.
 
-In run route-14, the clean ``make signoff`` of release 1.4
-(runs/route-14.rst), the level gave 25.26 mW (internal 17.38, switching
-7.87, leakage 0.01 mW; clock network 7.06, sequential 8.61, combinational
-6.53, macros 3.05 mW), setup +0.181 ns with every path class at +0.18 ns or
-more, hold +0.037 ns at the fast corner, and loop slack +0.387, +0.484,
-+0.374 and +0.256 ns at ``u_sram_a_even``, ``a_odd``, ``b_even`` and
-``b_odd``. The loop at ``b_odd`` is under the +0.30 ns margin and listed as
-a miss: column B's last address mux for that macro drives the 290 um wire
-to its pins itself (runs/power-1.rst). These figures equal run lp-2's.
+In run route-15, which made release 1.5 with ECO 2 in the level's RTL
+(runs/route-15.rst), the level gave 24.95 mW (internal 17.15, switching
+7.80, leakage 0.01 mW; clock network 6.92, sequential 8.64, combinational
+6.34, macros 3.05 mW), setup +0.141 ns on the ring's ``RING_B`` sums
+(``u_ingress.in_data[41]`` to ``u_ring.offset_end[24]``) with every other
+path class at +0.28 ns or more, hold +0.039 ns at the fast corner, and loop
+slack +0.502, +0.554, +0.662 and +0.591 ns at ``u_sram_a_even``, ``a_odd``,
+``b_even`` and ``b_odd``. Every margin is met. The loop step sized nothing
+in that run, since every macro already had +0.32 ns on the ECO's
+extraction.
