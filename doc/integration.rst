@@ -10,20 +10,25 @@ with the views listed at the end of this note. Ports, packets, registers and
 flags are defined in the interface specification, and the floorplan and
 timing budgets in the specification.
 
+Three levels of the block are handed to the chip, all with the same outline
+and pins: the ECO level ``kaweah_rbn_eco1`` at 120 MHz, the 125 MHz grade
+``kaweah_rbn_125mhz`` and the low-power level ``kaweah_rbn_lp``. Each carries
+ECO 1 (padding packets) and ECO 2 (the ring prefetch,
+``eco/ring_prefetch.patch``) in its RTL and is laid out by the base's scripts
+on the base's outline, pins and macro places. These notes describe the ECO
+level unless they name another.
+
 Unless the text names another source, every figure below comes from
 ``make views integration-figures``, which writes its tables to
 ``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
-``chains.txt`` and ``density.txt``). The figures are from run route-13
-(release 1.3), made from the ECO level's database
-(``build/eco1/pnr/1_eco1.odb``). The hand-off GDS is
-``build/eco1/pnr/2_final.gds``, streamed from that database, without fill
-(see GDS and fill). Route-13's tables equal route-11's (release 1.2) line for
-line but for their header lines, which name the database's time and commit.
-The ports, pins, supply straps and clock tree of the ECO
-level are the base's, so the pin, supply and chain tables are the same for
-both levels, and ECO 1 changed nothing at the ports. When the
-final database changes, the tables are made again and copied here as they
-stand.
+``chains.txt`` and ``density.txt``). The figures are from run route-15
+(release 1.5), made from the ECO level's final database
+(``build/eco1/pnr/7_eco.odb``). The hand-off GDS is
+``build/eco1/pnr/8_final.gds``, streamed from that database, without fill
+(see GDS and fill). The pin and supply tables are the base's, while the
+clock tree, the scan chains and the port timing are the ECO level's own.
+When the final database changes, the tables are made again and copied here
+as they stand.
 
 Outline and orientation
 =======================
@@ -102,12 +107,22 @@ VSS   TopMetal1  25      2.20   x = 42.74 to 1,857.14, every 75.60  y = 18.27 to
 The block draws nothing on TopVia2 or TopMetal2, so TopMetal2 belongs wholly
 to the chip. The chip's TopMetal2 straps run west to east across the block and
 must cross every one of the 50 straps, with TopVia2 cuts wherever a TopMetal2
-strap of a rail crosses a TopMetal1 strap of the same rail. The static IR drop
-that sign-off measured in runs route-11 and route-13 (1.01 mV on ``VDD`` and 0.92 mV on
-``VSS`` at 30.4 mW, typical corner, at both levels) was computed with the supply applied at
-all 25 TopMetal1 pins of each rail. It holds only when the chip feeds every
-strap. The chip's own drop down to the straps adds to the block's, so the
-chip's budget for the supply must hold both.
+strap of a rail crosses a TopMetal1 strap of the same rail. Sign-off computes
+the block's static IR drop with the supply applied at all 25 TopMetal1 pins of
+each rail, at the typical corner with the power of the sustained workload.
+Run route-15 gave these drops:
+
+=====================  ==========  ========  ========
+Level                  Power (mW)  VDD (mV)  VSS (mV)
+=====================  ==========  ========  ========
+``kaweah_rbn_eco1``    30.99       1.03      1.15
+``kaweah_rbn_125mhz``  32.77       0.94      1.14
+``kaweah_rbn_lp``      24.95       1.24      0.96
+=====================  ==========  ========  ========
+
+The figures hold only when the chip feeds every strap. The chip's own drop
+down to the straps adds to the block's, so the chip's budget for the supply
+must hold both.
 
 The LEF obstructs TopMetal1 everywhere but along the straps, with 3 um of
 clearance on each side, which is also the kit's least space from TopMetal1
@@ -136,21 +151,58 @@ reaches every scan flop) or launch an east or north output.
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
 ========================  ======  =====  ========  ======  =====  =====
-All registers and macros  slow    3116   1.555     2.211   1.885  0.424
-West input registers      slow    72     1.696     2.158   1.949  0.231
-East output registers     slow    70     1.582     2.077   1.937  0.276
-North output registers    slow    15     1.861     2.160   2.016  0.069
-Model's clock tree arcs   slow           1.618     2.160
-All registers and macros  fast    3116   0.664     0.937   0.811  0.169
-West input registers      fast    72     0.720     0.929   0.847  0.102
-East output registers     fast    70     0.675     0.902   0.840  0.126
-North output registers    fast    15     0.803     0.933   0.870  0.022
-Model's clock tree arcs   fast           0.695     0.928
+All registers and macros  slow    3118   1.827     2.316   2.039  0.235
+West input registers      slow    71     1.869     2.215   2.052  0.097
+East output registers     slow    70     1.844     2.137   2.000  0.049
+North output registers    slow    15     1.903     2.206   2.064  0.066
+Model's clock tree arcs   slow           1.923     2.283
+All registers and macros  fast    3118   0.785     1.022   0.893  0.117
+West input registers      fast    71     0.816     0.963   0.891  0.031
+East output registers     fast    70     0.792     0.947   0.874  0.038
+North output registers    fast    15     0.822     0.962   0.894  0.030
+Model's clock tree arcs   fast           0.827     0.985
 ========================  ======  =====  ========  ======  =====  =====
 
-All times are in ns. The ``clk`` pin presents 138 fF at the slow corner and
-121 fF at the fast corner (the models' pin capacitance), most of it the wire
+All times are in ns. The ``clk`` pin presents 176 fF at the slow corner and
+152 fF at the fast corner (the models' pin capacitance), most of it the wire
 from the west edge to the tree's first buffers in the core.
+
+Insertion delay of the levels
+=============================
+
+The three levels share their pins but each has its own clock tree, so the
+chip's clock balance holds for another level only if its insertion delay is
+close to the ECO level's. ``scripts/check_lef_dropin.py`` holds the mean of
+the clock-tree arcs in a level's Liberty models to the ECO level's, within
+0.1 ns at the slow corner and 0.05 ns at the fast corner. The spread (latest
+less earliest arc) may be narrower than the ECO level's but not wider by more
+than the same tolerance. ``make g125-checks`` and ``make lp-checks`` run the
+check. In run route-15 it gave these figures (ns):
+
+=====================  =========  =========  ===========  ===========  ================  ======
+Models                 Slow mean  Fast mean  Slow spread  Fast spread  Mean against ECO  Result
+=====================  =========  =========  ===========  ===========  ================  ======
+``kaweah_rbn_eco1``    2.085      0.905      0.360        0.159
+``kaweah_rbn_125mhz``  2.033      0.888      0.372        0.173        -0.052 / -0.017   pass
+``kaweah_rbn_lp``      1.876      0.811      0.433        0.187        -0.210 / -0.094   fail
+``kaweah_rbn``         1.880      0.804      0.542        0.234        -0.205 / -0.101
+=====================  =========  =========  ===========  ===========  ================  ======
+
+The grade can take the ECO level's place without a change to the chip's
+clock. The low-power level fails on the mean at both corners, so ``make
+lp-checks`` fails. Its clock arrives about 0.21 ns earlier than the ECO
+level's at the slow corner and 0.09 ns earlier at the fast corner, and a chip
+that takes it in place of the ECO level must balance its clock to the
+insertion delay in the low-power level's own Liberty models.
+
+The base ``kaweah_rbn`` is not handed off. Its row comes from models that a
+one-off run of ``flow/views.tcl`` wrote from the base's final database outside
+make, and no make target repeats it. The base's clock tree is also the tree
+of the ECO level of release 1.4, which changed only the base's metal. Against
+it the ECO level's clock now arrives 0.205 ns later at the slow corner and
+0.101 ns later at the fast corner, the grade's 0.153 and 0.084 ns later, and
+the low-power level's within 7 ps. A chip that was balanced to the ECO level
+of release 1.4 must therefore take the insertion delay from the new models.
 
 Reset
 =====
@@ -221,18 +273,18 @@ port of the interface, in ns at the ``clk`` pin.
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
-``vf_data[63:0]``  slow    -0.337       -0.337       -0.184         1.182       1.182       1.306
-``vf_data[63:0]``  fast    -0.222       -0.222       -0.158         0.580       0.580       0.633
-``vf_valid``       slow    0.585        0.585        0.788          0.657       0.657       0.810
-``vf_valid``       fast    0.091        0.091        0.172          0.348       0.347       0.412
-``vf_tag``         slow    0.208        0.208        0.392          0.719       0.719       0.874
-``vf_tag``         fast    -0.053       -0.053       0.021          0.362       0.361       0.426
-``rst_n``          slow    0.578        0.578        0.781          0.890       0.889       1.028
-``rst_n``          fast    0.090        0.090        0.172          0.414       0.414       0.474
-``scan_en``        slow    2.602        2.602        2.771          1.028       1.028       1.152
-``scan_en``        fast    1.022        1.022        1.093          0.539       0.539       0.591
-``scan_in[7:0]``   slow    -0.617       -0.617       -0.487         1.012       1.012       1.148
-``scan_in[7:0]``   fast    -0.284       -0.284       -0.229         0.468       0.468       0.527
+``vf_data[63:0]``  slow    -0.323       -0.323       -0.156         1.404       1.404       1.524
+``vf_data[63:0]``  fast    -0.230       -0.230       -0.161         0.651       0.651       0.703
+``vf_valid``       slow    0.085        0.085        0.262          1.114       1.114       1.249
+``vf_valid``       fast    -0.143       -0.143       -0.073         0.560       0.560       0.616
+``vf_tag``         slow    -0.527       -0.527       -0.378         1.286       1.286       1.411
+``vf_tag``         fast    -0.359       -0.359       -0.298         0.612       0.612       0.664
+``rst_n``          slow    0.730        0.730        0.940          0.908       0.908       1.057
+``rst_n``          fast    0.128        0.128        0.212          0.431       0.431       0.495
+``scan_en``        slow    2.555        2.555        2.852          0.744       0.744       0.898
+``scan_en``        fast    0.805        0.805        0.921          0.442       0.442       0.506
+``scan_in[7:0]``   slow    -0.756       -0.756       -0.614         1.057       1.057       1.200
+``scan_in[7:0]``   fast    -0.373       -0.373       -0.311         0.497       0.497       0.558
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 
 The outputs are compared at the SDC's load. The model holds one delay for
@@ -242,24 +294,24 @@ the rising and falling edge and the ports of the interface.
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
-``bp_sample[63:0]``     slow    40    2.718      2.513      2.670      2.433      2.804        2.312
-``bp_sample[63:0]``     fast    40    1.153      1.085      1.132      1.042      1.189        0.990
-``bp_valid``            slow    40    2.644      2.597      2.604      2.523      2.734        2.397
-``bp_valid``            fast    40    1.127      1.108      1.109      1.068      1.164        1.014
-``bp_first``            slow    40    2.636      2.588      2.594      2.513      2.724        2.387
-``bp_first``            fast    40    1.125      1.106      1.106      1.065      1.161        1.012
-``scan_out[7:0]``       slow    10    2.937      2.337      2.935      2.277      3.082        2.163
-``scan_out[7:0]``       fast    10    1.220      0.990      1.218      0.953      1.279        0.905
-``st_error[5:0]``       slow    10    4.229      3.277      4.214      3.227      4.425        3.065
-``st_error[5:0]``       fast    10    1.663      1.329      1.658      1.299      1.741        1.234
-``st_ring_count[8:0]``  slow    10    3.360      3.107      3.349      3.038      3.516        2.886
-``st_ring_count[8:0]``  fast    10    1.423      1.321      1.418      1.289      1.489        1.224
+``bp_sample[63:0]``     slow    40    2.808      2.566      2.761      2.490      2.899        2.365
+``bp_sample[63:0]``     fast    40    1.193      1.114      1.172      1.073      1.231        1.019
+``bp_valid``            slow    40    2.668      2.623      2.643      2.560      2.775        2.432
+``bp_valid``            fast    40    1.151      1.132      1.137      1.095      1.194        1.040
+``bp_first``            slow    40    2.620      2.581      2.583      2.508      2.713        2.383
+``bp_first``            fast    40    1.134      1.118      1.117      1.077      1.172        1.023
+``scan_out[7:0]``       slow    10    2.749      2.554      2.750      2.514      2.888        2.389
+``scan_out[7:0]``       fast    10    1.179      1.108      1.176      1.081      1.234        1.027
+``st_error[5:0]``       slow    10    3.999      3.301      3.985      3.247      4.184        3.084
+``st_error[5:0]``       fast    10    1.578      1.344      1.572      1.313      1.651        1.247
+``st_ring_count[8:0]``  slow    10    4.713      3.226      4.698      3.140      4.933        2.983
+``st_ring_count[8:0]``  fast    10    1.842      1.377      1.836      1.329      1.928        1.262
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 
-In runs route-11 and route-13 the input arcs equal the block's own timing without the
-derate to within 1 ps, and the output arcs lie up to 0.05 ns above the
-block's latest path, so they are safe for setup. Two things are missing from
-the models, and the chip must cover them:
+The input arcs equal the block's own timing without the derate to within
+1 ps. The output arcs lie from 1 ps below (``scan_out`` at the slow corner)
+to 0.05 ns above the block's latest path. Two things are missing from the
+models, and the chip must cover them:
 
 * The derate. The block is signed off with 5% on-chip variation, which moves
   its own figures beyond the model's by the first three columns below.
@@ -271,8 +323,8 @@ the models, and the chip must cover them:
 ======  ===========  ==========  =============  ===============
 Corner  Input setup  Input hold  Output latest  Output earliest
 ======  ===========  ==========  =============  ===============
-slow    0.203        0.154       0.196          0.221
-fast    0.081        0.065       0.077          0.097
+slow    0.297        0.154       0.220          0.243
+fast    0.116        0.064       0.086          0.115
 ======  ===========  ==========  =============  ===============
 
 The chip either adds these margins (in ns, worst interface) to its checks
@@ -284,25 +336,27 @@ give no maximum capacitance or transition on their pins.
 Scan
 ====
 
-Every flop of the block is on one of eight chains, stitched by placement, so
-the final netlist and not the RTL holds them. Chain *n* runs from
-``scan_in[n]`` to ``scan_out[n]``. With ``scan_en`` high, the clock gates pass
-the clock and the macros are disabled. Shift runs at up to 25 MHz, and the
-``shift`` mode's budgets above apply to every port during shift. A functional
-reset must follow every shift.
+Every flop of the block but the 27 spare flops is on one of eight chains,
+stitched by placement, so the final netlist and not the RTL holds them. The
+ECO level's placement writes its chains to ``build/eco1/pnr/scan_chains.txt``,
+and the table gives their lengths. Chain *n* runs from ``scan_in[n]`` to
+``scan_out[n]``. With ``scan_en`` high, the clock gates pass the clock and the
+macros are disabled. Shift runs at up to 25 MHz, and the ``shift`` mode's
+budgets above apply to every port during shift. A functional reset must
+follow every shift.
 
 =====  ==============  ===============  =====
 Chain  Input           Output           Flops
 =====  ==============  ===============  =====
 0      ``scan_in[0]``  ``scan_out[0]``  385
-1      ``scan_in[1]``  ``scan_out[1]``  385
-2      ``scan_in[2]``  ``scan_out[2]``  386
-3      ``scan_in[3]``  ``scan_out[3]``  385
-4      ``scan_in[4]``  ``scan_out[4]``  385
-5      ``scan_in[5]``  ``scan_out[5]``  386
-6      ``scan_in[6]``  ``scan_out[6]``  385
+1      ``scan_in[1]``  ``scan_out[1]``  386
+2      ``scan_in[2]``  ``scan_out[2]``  385
+3      ``scan_in[3]``  ``scan_out[3]``  386
+4      ``scan_in[4]``  ``scan_out[4]``  386
+5      ``scan_in[5]``  ``scan_out[5]``  385
+6      ``scan_in[6]``  ``scan_out[6]``  386
 7      ``scan_in[7]``  ``scan_out[7]``  386
-All                                     3083
+All                                     3085
 =====  ==============  ===============  =====
 
 ``scan_en`` must be held at 0 in functional mode, and ``scan_in`` can be tied
@@ -326,19 +380,22 @@ GDS and fill
 ============
 
 The hand-off GDS ``kaweah_rbn.gds`` is a byte-for-byte copy of
-``build/eco1/pnr/2_final.gds``, the ECO level's GDS that passed the kit's
-DRC (without the density rules) and LVS at sign-off in runs route-11 and
-route-13. It holds no fill on any layer. ``make check-views`` compares the
-SHA-256 sums of the two files and fails when they differ, so a stale or
-edited copy cannot be handed off in place of the file that sign-off reads
-(``files.gds`` in ``signoff/kaweah_rbn_eco1.toml``). ``make manifest``
-(``scripts/handoff_manifest.py``) goes further: it holds each level's
+``build/eco1/pnr/8_final.gds``, the ECO level's GDS that passed the kit's
+DRC (without the density rules) and LVS at sign-off in run route-15. It
+holds no fill on any layer. ``make check-views`` compares the SHA-256 sums of
+the two files and fails when they differ, so a stale or edited copy cannot be
+handed off in place of the file that sign-off reads (``files.gds`` in
+``signoff/kaweah_rbn_eco1.toml``). ``make manifest``
+(``scripts/handoff_manifest.py``) goes further. It holds each level's
 handed-off GDS to the SHA-256 that sign-off recorded in its report for the
-GDS it judged, in the record run and in the ``--release`` run, and lists the
-sums of every hand-off view in ``build/manifest.txt``. So a GDS rebuilt
-after sign-off and copied again fails it. ``make manifest-bad`` gives it the
-ECO level's views with the base's GDS, which it must fail. Release 1.3's
-manifest is ``runs/manifest-1.3.txt``.
+GDS it judged, in the record run and, under ``make release``, in the
+``--release`` run as well, and it lists the sums of every hand-off view in
+``build/manifest.txt``. A GDS rebuilt after sign-off and copied again
+therefore fails it. ``make manifest-bad`` gives it the ECO level's views with
+the base's GDS, which it must fail. In run route-15 both passed, the first
+with this line::
+
+   PASS  manifest: 4 levels, each handed-off GDS is the judged one (build/manifest.txt)
 
 Fill is the chip's. The kit's density rules are judged on the die, as a
 global minimum and maximum over the whole chip and as limits in every 800 um
@@ -347,10 +404,8 @@ area as well: the LEF obstructions on Metal1 to Metal5 keep the chip's
 router out of the block, but a fill step works on the GDS and does not read
 them. Fill drawn by the block would only duplicate the chip's fill over the
 same area, and the block's GDS would no longer be the one that DRC and LVS
-passed. The block also cannot meet the rules on its own area. After a trial
-fill with the kit's fill procedures, Activ and every signal layer stay under
-the global minimum of 35%, and Metal2 reaches only 22.4% in its lowest
-window against 25%.
+passed. The block also cannot meet the rules on its own area, even after a
+trial fill with the kit's fill procedures (below).
 
 For planning the chip's fill, ``make density-trial`` (a step of
 ``make integration-figures``) fills the hand-off GDS with the kit's fill
@@ -358,34 +413,37 @@ procedures into ``build/pnr/views/trial/kaweah_rbn_trial_fill.gds`` and
 measures it with ``scripts/gds_density.py`` into ``density.txt``. The trial
 fills the die less a 3 um margin, puts no Activ, GatPoly or Metal1 to Metal4
 fill over the SRAM macros (which carry their own density), and draws nothing
-on TopMetal2. On route-13's GDS the fill and the measurement took 39 minutes on one thread, beside
-sign-off's release runs. Its GDS is not a view and has not been through DRC.
+on TopMetal2. On route-15's GDS the fill and the measurement took 21 minutes
+beside other runs, the fill on one thread. The filled GDS is not a view and
+has not been through DRC.
 
 The table gives each layer's density over the block's die, as drawn and
 after the trial fill, and the lowest and highest density after the trial
 fill in 800 um windows stepped by 400 um and cut at the die edge. The
-figures are from run route-13, and equal route-11's. The limits are those of the SG13G2
-Layout Rules (sections 5.6, 5.9, 5.16 to 5.18 and 5.22), which give no
-window limit for GatPoly or TopMetal1.
+figures are from run route-15. The limits are those of the SG13G2 Layout
+Rules (sections 5.6, 5.9, 5.16 to 5.18 and 5.22), which give no window limit
+for GatPoly or TopMetal1.
 
 =========  =====  ===========  ===========  =============  ==============  ===========
 Layer      Drawn  Filled       Global rule  Lowest window  Highest window  Window rule
 =========  =====  ===========  ===========  =============  ==============  ===========
-Activ      30.8%  34.0%        35 to 55%    32.4%          35.7%           25 to 65%
-GatPoly    20.7%  22.7%        15% min.     21.3%          24.2%           none
-Metal1     26.3%  30.1%        35 to 60%    28.5%          34.1%           25 to 75%
-Metal2     17.0%  27.6%        35 to 60%    22.4%          35.7%           25 to 75%
-Metal3     20.1%  28.9%        35 to 60%    25.4%          35.6%           25 to 75%
-Metal4     19.4%  29.8%        35 to 60%    25.1%          39.2%           25 to 75%
-Metal5     11.2%  28.1%        35 to 60%    25.3%          31.9%           25 to 75%
+Activ      30.8%  34.1%        35 to 55%    32.4%          35.6%           25 to 65%
+GatPoly    20.7%  22.7%        15% min.     21.5%          24.2%           none
+Metal1     26.4%  30.1%        35 to 60%    28.7%          34.1%           25 to 75%
+Metal2     16.9%  27.5%        35 to 60%    22.6%          35.5%           25 to 75%
+Metal3     20.1%  29.1%        35 to 60%    25.6%          35.7%           25 to 75%
+Metal4     19.3%  29.6%        35 to 60%    25.0%          39.1%           25 to 75%
+Metal5     11.3%  28.0%        35 to 60%    25.5%          31.8%           25 to 75%
 TopMetal1  5.5%   32.3%        25 to 70%    31.8%          33.1%           none
 =========  =====  ===========  ===========  =============  ==============  ===========
 
 Every maximum is met. The global minimum is missed on Activ and Metal1 to
-Metal5, and the window minimum on Metal2, so the chip's density check must
-count the block as it is and the chip's own area must make up the global
-figures. The block draws nothing on TopMetal2, whose density is the chip's
-alone.
+Metal5, and the window minimum on Metal2 and Metal4. Metal4's lowest window,
+which the table rounds to 25.0%, is 24.96% (a one-off run of
+``scripts/gds_density.py`` on the same filled GDS, printing three decimals).
+The chip's density check must therefore count the block as it is, and the
+chip's own area must make up the global figures. The block draws nothing on
+TopMetal2, whose density is the chip's alone.
 
 Obligations of the view-fetch unit
 ==================================
@@ -429,146 +487,196 @@ reset can cut a view's output short.
 ===================
 
 The grade ``kaweah_rbn_125mhz`` is the same block closed at 8.0 ns, with
-ECO 1 in its RTL. It drops into the base's place: the outline, every pin
-(name, layer, shape and place), the supply straps and the macros are the
-base's, which ``scripts/check_lef_dropin.py`` shows on the two LEF files
-(``make g125-checks``). Its views come from its own final database
-(``build/g125/pnr/7_eco.odb``) and lie in ``build/g125/pnr/views``, under
-the same names as the base's. Its pin table (``pins.txt``) is the base's,
-line for line. The base's and the ECO level's views are in
-``build/pnr/views``. The chip takes one or the other set, never a mix, and
-runs the grade's clock at 8.0 ns with the same port budgets in ns.
+ECO 1 and ECO 2 in its RTL. It drops into the ECO level's place. The outline
+and every pin (name, layer, shape and place), the supply straps among them,
+are the ECO level's, which ``scripts/check_lef_dropin.py`` shows on the two
+LEF files (``make g125-checks``), and the macros are placed as in the base.
+Its pin table (``pins.txt``) equals the ECO level's line for line but for the
+header. Its views come from its own final database
+(``build/g125/pnr/7_eco.odb``) and lie in ``build/g125/pnr/views``, under the
+same names as the ECO level's views in ``build/pnr/views``. The chip takes
+one set or the other, never a mix, and runs the grade's clock at 8.0 ns with
+the same port budgets in ns.
 
-The grade's tree comes from the same script as the base's, with the same
-mean insertion delay within 13 ps at the slow corner and 15 ps at the fast
-one, and a narrower spread, so the chip's clock balance holds. The figures
-below come from ``make g125-figures`` on the signed-off grade of run
-route-13, and equal run grade-4's line for line. On route-12's grade, before
-the ECO's slew repair, they were the same but for one latest arrival, 1 ps
-earlier.
+The grade's tree comes from the same script as the ECO level's, and its
+insertion delay is within the tolerance of the ECO level's (Insertion delay
+of the levels). The figures below come from ``make g125-figures`` on the
+signed-off grade of run route-15.
 
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
 ========================  ======  =====  ========  ======  =====  =====
-All registers and macros  slow    3116   1.643     2.144   1.868  0.267
-West input registers      slow    71     1.690     2.006   1.835  0.084
-East output registers     slow    69     1.688     2.021   1.812  0.109
-North output registers    slow    15     1.730     2.011   1.854  0.064
-Model's clock tree arcs   slow           1.729     2.061
-All registers and macros  fast    3116   0.709     0.926   0.813  0.113
-West input registers      fast    71     0.734     0.868   0.802  0.025
-East output registers     fast    69     0.735     0.888   0.790  0.049
-North output registers    fast    15     0.747     0.870   0.803  0.023
-Model's clock tree arcs   fast           0.746     0.889
+All registers and macros  slow    3118   1.748     2.323   1.979  0.332
+West input registers      slow    71     1.807     2.136   1.975  0.093
+East output registers     slow    71     1.771     2.087   1.893  0.082
+North output registers    slow    15     1.820     2.125   1.998  0.079
+Model's clock tree arcs   slow           1.840     2.212
+All registers and macros  fast    3118   0.757     1.019   0.867  0.149
+West input registers      fast    71     0.774     0.936   0.860  0.045
+East output registers     fast    71     0.775     0.922   0.831  0.039
+North output registers    fast    15     0.787     0.928   0.868  0.036
+Model's clock tree arcs   fast           0.797     0.970
 ========================  ======  =====  ========  ======  =====  =====
 
 The grade's port timing at the ``clk`` pin, from its models and its block
-timing, worst port of each interface (ns; the columns are as under Port
-timing for the base):
+timing, worst port of each interface (ns, with the columns as under Timing
+models):
 
-=================  ======  ===========  =============  ==========  ============
-Inputs             Corner  Setup model  Setup derated  Hold model  Hold derated
-=================  ======  ===========  =============  ==========  ============
-``vf_data[63:0]``  slow    -0.331       -0.187         1.322       1.430
-``vf_data[63:0]``  fast    -0.209       -0.148         0.601       0.648
-``vf_valid``       slow    0.086        0.247          1.264       1.375
-``vf_tag``         slow    -0.147       0.002          1.247       1.359
-``rst_n``          slow    0.672        0.863          0.810       0.942
-=================  ======  ===========  =============  ==========  ============
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
+Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
+``vf_data[63:0]``  slow    -0.517       -0.517       -0.365         1.521       1.521       1.637
+``vf_data[63:0]``  fast    -0.282       -0.282       -0.218         0.667       0.667       0.717
+``vf_valid``       slow    -0.197       -0.197       -0.039         1.336       1.336       1.457
+``vf_valid``       fast    -0.225       -0.225       -0.161         0.625       0.625       0.677
+``vf_tag``         slow    -0.480       -0.480       -0.336         1.389       1.389       1.507
+``vf_tag``         fast    -0.334       -0.334       -0.276         0.642       0.642       0.693
+``rst_n``          slow    0.409        0.409        0.598          0.934       0.934       1.072
+``rst_n``          fast    0.035        0.035        0.112          0.429       0.429       0.488
+``scan_en``        slow    2.580        2.580        2.877          0.667       0.667       0.848
+``scan_en``        fast    0.873        0.873        0.993          0.444       0.444       0.516
+``scan_in[7:0]``   slow    -0.731       -0.731       -0.595         1.014       1.014       1.152
+``scan_in[7:0]``   fast    -0.343       -0.343       -0.285         0.482       0.481       0.542
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
 
-======================  ======  ====  =========  =========  ===========  ===========
-Outputs                 Corner  Load  Model max  Model min  Derated max  Derated min
-======================  ======  ====  =========  =========  ===========  ===========
-``bp_sample[63:0]``     slow    40    2.617      2.368      2.697        2.177
-``bp_sample[63:0]``     fast    40    1.110      1.025      1.144        0.936
-``st_error[5:0]``       slow    10    3.939      3.324      4.121        3.110
-``st_ring_count[8:0]``  slow    10    4.414      2.945      4.619        2.735
-======================  ======  ====  =========  =========  ===========  ===========
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+``bp_sample[63:0]``     slow    40    2.621      2.449      2.584      2.373      2.714        2.254
+``bp_sample[63:0]``     fast    40    1.128      1.067      1.111      1.026      1.167        0.975
+``bp_valid``            slow    40    2.514      2.477      2.476      2.404      2.600        2.284
+``bp_valid``            fast    40    1.092      1.077      1.074      1.037      1.128        0.985
+``bp_first``            slow    40    2.561      2.517      2.530      2.451      2.656        2.329
+``bp_first``            fast    40    1.106      1.089      1.091      1.051      1.146        0.998
+``scan_out[7:0]``       slow    10    2.958      2.437      2.954      2.398      3.101        2.278
+``scan_out[7:0]``       fast    10    1.254      1.057      1.251      1.030      1.314        0.978
+``st_error[5:0]``       slow    10    4.040      3.372      4.027      3.321      4.228        3.155
+``st_error[5:0]``       fast    10    1.588      1.372      1.582      1.341      1.661        1.274
+``st_ring_count[8:0]``  slow    10    4.283      3.182      4.268      3.104      4.482        2.948
+``st_ring_count[8:0]``  fast    10    1.704      1.361      1.698      1.319      1.783        1.253
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+
+The derated block lies beyond the grade's models by these margins (ns,
+worst interface), which the chip adds as for the ECO level:
+
+======  ===========  ==========  =============  ===============
+Corner  Input setup  Input hold  Output latest  Output earliest
+======  ===========  ==========  =============  ===============
+slow    0.297        0.181       0.199          0.234
+fast    0.120        0.073       0.079          0.108
+======  ===========  ==========  =============  ===============
 
 With the 3.3 ns input budget and the 3.8 ns output budget at 8.0 ns, the
-worst input has 1.55 ns of setup slack and the worst output, a north status
-pin, 1.35 ns (make path-classes on the grade).
+worst input has 1.81 ns of setup slack and the worst output, a north status
+pin, 1.50 ns (``make path-classes`` on the grade). Its chains come from its
+own placement (``build/g125/pnr/scan_chains.txt``) and have the same lengths
+as the ECO level's.
 
 Low-power revision
 ==================
 
-The level ``kaweah_rbn_lp`` is the block at 120 MHz with the power patch
-(doc/spec.rst, Low-power revision). It drops into the base's place like
-the grade: the outline, every pin, the supply straps and the macros are the
-base's, which ``scripts/check_lef_dropin.py`` shows on the two LEF files and
-the two sets of models (``make lp-checks``). Its views come from its own
-final database (``build/lp/pnr/7_eco.odb``) and lie in
-``build/lp/pnr/views``, under the same names as the base's. The ports, their
-budgets and every valid output sample are the ECO level's. ``bp_sample``
-holds its last sample while ``bp_valid`` is low, which the backprojector
-must not read (What the backprojector sees).
+The level ``kaweah_rbn_lp`` is the block at 120 MHz with ECO 1, ECO 2 and
+the power patch (doc/spec.rst, Low-power revision). Like the grade, its
+outline and every pin, the supply straps among them, are the ECO level's,
+which ``scripts/check_lef_dropin.py`` shows on the two LEF files (``make
+lp-checks``), and its macros are placed as in the base. Its views come from
+its own final database (``build/lp/pnr/7_eco.odb``) and lie in
+``build/lp/pnr/views``, under the same names as the ECO level's. The ports,
+their budgets and every valid output sample are the ECO level's.
+``bp_sample`` holds its last sample while ``bp_valid`` is low, which the
+backprojector must not read (What the backprojector sees).
 
-The level's tree comes from the base's script with its own two settings.
-Its mean insertion delay in the models is 0.070 ns later than the base's at
-the slow corner and 0.024 ns later at the fast one, and its spread is
-narrower (0.513 against 0.542 ns, 0.201 against 0.233 ns), inside the
-drop-in tolerances of 0.1 and 0.05 ns. The figures below come from
-``make lp-figures`` on run lp-2's database (runs/power-1.rst). On run
-route-14's database, the level's release 1.4 build, ``make lp-figures`` gave
-the same tables line for line but for the header lines, which name the
-database's time and the commit (runs/route-14.rst).
+The level's tree comes from the base's script with its own two settings, and
+its insertion delay is not the ECO level's (Insertion delay of the levels).
+The figures below come from ``make lp-figures`` on run route-15's database.
 
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
 ========================  ======  =====  ========  ======  =====  =====
-All registers and macros  slow    3116   1.616     2.325   1.902  0.475
-West input registers      slow    72     1.781     2.146   1.912  0.135
-East output registers     slow    71     1.678     1.984   1.808  0.091
-North output registers    slow    15     1.775     2.045   1.911  0.050
-Model's clock tree arcs   slow           1.701     2.214
-All registers and macros  fast    3116   0.693     0.978   0.804  0.178
-West input registers      fast    72     0.757     0.899   0.813  0.039
-East output registers     fast    71     0.712     0.848   0.770  0.039
-North output registers    fast    15     0.749     0.869   0.812  0.021
-Model's clock tree arcs   fast           0.730     0.931
+All registers and macros  slow    3118   1.578     2.190   1.843  0.388
+West input registers      slow    71     1.704     2.088   1.952  0.162
+East output registers     slow    72     1.597     2.134   1.914  0.314
+North output registers    slow    15     1.823     2.086   1.945  0.039
+Model's clock tree arcs   slow           1.661     2.094
+All registers and macros  fast    3118   0.682     0.942   0.791  0.155
+West input registers      fast    71     0.728     0.893   0.834  0.062
+East output registers     fast    72     0.696     0.915   0.820  0.118
+North output registers    fast    15     0.777     0.890   0.830  0.012
+Model's clock tree arcs   fast           0.718     0.905
 ========================  ======  =====  ========  ======  =====  =====
 
 The level's port timing at the ``clk`` pin, worst port of each interface
-(ns; the columns are as under Port timing for the base):
+(ns, with the columns as under Timing models):
 
-=================  ======  ===========  =============  ==========  ============
-Inputs             Corner  Setup model  Setup derated  Hold model  Hold derated
-=================  ======  ===========  =============  ==========  ============
-``vf_data[63:0]``  slow    -0.266       -0.111         0.836       0.975
-``vf_data[63:0]``  fast    -0.178       -0.114         0.374       0.432
-``vf_valid``       slow    0.252        0.430          0.708       0.852
-``vf_tag``         slow    -0.564       -0.426         1.280       1.396
-``rst_n``          slow    0.279        0.459          0.828       0.965
-=================  ======  ===========  =============  ==========  ============
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
+Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
+``vf_data[63:0]``  slow    -0.204       -0.204       -0.044         0.897       0.897       1.039
+``vf_data[63:0]``  fast    -0.173       -0.173       -0.107         0.396       0.396       0.456
+``vf_valid``       slow    -0.170       -0.170       -0.013         1.154       1.154       1.278
+``vf_valid``       fast    -0.155       -0.155       -0.086         0.542       0.542       0.594
+``vf_tag``         slow    0.154        0.154        0.339          0.716       0.716       0.861
+``vf_tag``         fast    0.022        0.022        0.099          0.340       0.340       0.402
+``rst_n``          slow    0.446        0.446        0.633          0.839       0.839       0.982
+``rst_n``          fast    0.107        0.107        0.189          0.379       0.380       0.440
+``scan_en``        slow    2.707        2.707        3.000          0.526       0.526       0.679
+``scan_en``        fast    0.900        0.900        1.011          0.357       0.357       0.417
+``scan_in[7:0]``   slow    -0.546       -0.546       -0.411         0.990       0.990       1.126
+``scan_in[7:0]``   fast    -0.266       -0.266       -0.209         0.446       0.446       0.504
+=================  ======  ===========  ===========  =============  ==========  ==========  ============
 
-======================  ======  ====  =========  =========  ===========  ===========
-Outputs                 Corner  Load  Model max  Model min  Derated max  Derated min
-======================  ======  ====  =========  =========  ===========  ===========
-``bp_sample[63:0]``     slow    40    2.536      2.366      2.632        2.174
-``bp_sample[63:0]``     fast    40    1.067      1.006      1.105        0.916
-``st_error[5:0]``       slow    10    3.758      3.311      3.932        3.100
-``st_ring_count[8:0]``  slow    10    4.365      3.038      4.568        2.828
-======================  ======  ====  =========  =========  ===========  ===========
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
+``bp_sample[63:0]``     slow    40    2.649      2.470      2.613      2.387      2.744        2.267
+``bp_sample[63:0]``     fast    40    1.119      1.054      1.102      1.010      1.157        0.960
+``bp_valid``            slow    40    2.573      2.532      2.533      2.464      2.660        2.341
+``bp_valid``            fast    40    1.087      1.070      1.069      1.034      1.122        0.982
+``bp_first``            slow    40    2.582      2.539      2.548      2.474      2.676        2.350
+``bp_first``            fast    40    1.092      1.075      1.076      1.038      1.130        0.987
+``scan_out[7:0]``       slow    10    3.513      2.410      3.511      2.357      3.687        2.239
+``scan_out[7:0]``       fast    10    1.396      1.035      1.394      1.002      1.463        0.952
+``st_error[5:0]``       slow    10    3.818      3.288      3.805      3.241      3.995        3.079
+``st_error[5:0]``       fast    10    1.500      1.316      1.494      1.289      1.569        1.224
+``st_ring_count[8:0]``  slow    10    4.379      3.388      4.365      3.327      4.583        3.160
+``st_ring_count[8:0]``  fast    10    1.696      1.369      1.691      1.335      1.775        1.268
+======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 
-The chains are stitched by the level's own placement (385 and 386 flops in
-each of the eight), and its pin and supply tables equal the base's.
+The derated block lies beyond the level's models by these margins (ns,
+worst interface):
+
+======  ===========  ==========  =============  ===============
+Corner  Input setup  Input hold  Output latest  Output earliest
+======  ===========  ==========  =============  ===============
+slow    0.292        0.153       0.204          0.227
+fast    0.110        0.061       0.079          0.101
+======  ===========  ==========  =============  ===============
+
+The chains are stitched by the level's own placement
+(``build/lp/pnr/scan_chains.txt``, 385 and 386 flops in each of the eight),
+and its pin and supply tables equal the ECO level's.
 
 Hand-off views
 ==============
 
 ``make views`` writes every view to ``build/pnr/views`` from the ECO level's
-database (``VIEW_DB``, ``build/eco1/pnr/1_eco1.odb``) and its GDS
-(``VIEW_GDS``, ``build/eco1/pnr/2_final.gds``), and then runs
-``make check-views`` on them. From release 1.2 on, the chip takes the ECO
-level, which differs from the base only in the metal and via layers that join
-eight spare gates to the flag logic. Its ports, pins, outline, clock tree and
-base layers are the base's, which sign-off's ``frozen`` check shows. The
-views of releases 1.0 and 1.1 came from the base's final database
-(``build/pnr/7_eco.odb``). ``make check-views-bad`` runs the same checks
-on copies with one fault each (a TopMetal2 strap in the GDS, one Metal1
-shape added to the GDS, the antenna values taken out of one LEF pin, an
-unscaled SPEF, and the slow model given as the fast one) and passes only
-when each check fails on its fault.
+final database (``VIEW_DB``, ``build/eco1/pnr/7_eco.odb``) and its GDS
+(``VIEW_GDS``, ``build/eco1/pnr/8_final.gds``), and then runs ``make
+check-views`` on them. The ECO level is a layout of its own. The base's
+scripts place and route it from the level's netlist, so its cells, wires,
+clock tree and scan chains differ from the base's. Its ports, pins and
+outline are the base's, and its sign-off configuration has no frozen check.
+``make base-lef`` writes an abstract of the base's final database to
+``build/pnr/base_views/kaweah_rbn.lef``, and ``make eco1-checks`` compares
+the ECO level's LEF with it using ``scripts/check_lef_dropin.py``. In run
+route-15 that check passed with the same size and obstruction layers and all
+168 pins with the base's direction, use and shapes. The base's abstract is
+not handed off.
+
+``make check-views-bad`` runs the same checks on copies with one fault each
+(a TopMetal2 strap in the GDS, one Metal1 shape added to the GDS, the antenna
+values taken out of one LEF pin, an unscaled SPEF, and the slow model given
+as the fast one) and passes only when each check fails on its fault.
 
 .. list-table::
    :header-rows: 1
@@ -621,29 +729,25 @@ timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
 ``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
 handed off.
 
-In run route-13, ``make views`` ran from the ECO level's database beside its
+In run route-15, ``make views`` ran from the ECO level's database beside its
 sign-off. Every check of ``make check-views`` passed, the GDS check with this
 line::
 
-   pass  signed-off GDS: sha256 b645ab3cd3cab79a9d7d5c7d85c3b1ae51021e06e784c7d33600ce38799fe8df, the same as build/eco1/pnr/2_final.gds
+   pass  signed-off GDS: sha256 a91d46d36fef80746b2fc7d63903cc96457f8566d0935f6f1e238d9eb63a018b, the same as build/eco1/pnr/8_final.gds
 
-The sum is that of the GDS that both sign-off runs of the ECO level judged
-(``runs/manifest-1.3.txt``). Route-11's GDS had another sum
-(``f9fd3a9f...``) though its records are the same: the GDS writer stamps
-each file with the time it was written.
+The sum is that of the GDS that the ECO level's sign-off judged in the same
+run, as its report records it and ``make manifest`` held it.
 
 ``make check-views-bad`` on the same views saw each check fail on its fault,
 with these lines among others (the sums are shortened here)::
 
-   FAIL  signed-off GDS: sha256 9c14ba82... of build/checks/bad/extra_shape.gds differs from b645ab3c... of build/eco1/pnr/2_final.gds
+   FAIL  signed-off GDS: sha256 b3a35bf6... of build/checks/bad/extra_shape.gds differs from a91d46d3... of build/eco1/pnr/8_final.gds
    FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
    FAIL  lef gate area: vf_data[0]
    FAIL  spef slow capacitance unit: *C_UNIT 1 PF, 1.12 PF wanted
    FAIL  lib corners differ: bp_first, bp_valid, bp_sample[63] and 86 more
 
-The GDS with the TopMetal2 strap also fails the identity check. Route-7's
-filled view GDS and the trial-filled GDS failed it in the same way when the
-check was first run.
+The GDS with the TopMetal2 strap also fails the identity check.
 
 What was not checked:
 
