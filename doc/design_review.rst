@@ -475,14 +475,13 @@ channel order, and no valid sample or macro write differed.
 Outcome in the release run
 --------------------------
 
-In run route-14, the clean ``make signoff`` of release 1.4
-(runs/route-14.rst), the tests named above gave: on the low-power level's
-sign-off extraction, loop slack +0.387, +0.484, +0.374 and +0.256 ns at
-``u_sram_a_even``, ``a_odd``, ``b_even`` and ``b_odd`` (row 31: no delay
-cell; ``b_odd`` is under the level's +0.30 ns margin, a listed miss whose
-cause is the placement of its last address mux, not power recovery, which
-is not in the flow); ``electrical`` passed at every level, and the base's,
-the ECO level's and the grade's final DEF equal route-13's line for line
-(row 33); all six proofs passed on the level's RTL, and ``lane_gates``
-failed on each of the three gates held open (rows 34 and 35). The power
-figure is sign-off's, 25.26 mW (row 32).
+In run route-15, which made release 1.5 (runs/route-15.rst), the tests
+named above gave: on the low-power level's sign-off extraction, loop slack
++0.502, +0.554, +0.662 and +0.591 ns at ``u_sram_a_even``, ``a_odd``,
+``b_even`` and ``b_odd`` (row 31: no delay cell, every macro above the
+level's +0.30 ns margin); ``electrical`` passed at every level, and the
+base's recorded figures equal route-14's (row 33); all six proofs passed on
+the level's RTL, and ``lane_gates`` failed on each of the three gates held
+open (rows 34 and 35). The power figure is sign-off's, 24.95 mW (row 32).
+Row 7's extended ``ring_offsets`` passed at the three handed-off levels and
+failed, as it must, on the frozen ``rbn_ring.sv``.

@@ -665,7 +665,9 @@ final database (``VIEW_DB``, ``build/eco1/pnr/7_eco.odb``) and its GDS
 check-views`` on them. The ECO level is a layout of its own. The base's
 scripts place and route it from the level's netlist, so its cells, wires,
 clock tree and scan chains differ from the base's. Its ports, pins and
-outline are the base's, and its sign-off configuration has no frozen check.
+outline are the base's. Sign-off's frozen check holds its ports, pins, pin
+order, outline and the TopVia1 to TopMetal2 supply layers to the base's
+final database.
 ``make base-lef`` writes an abstract of the base's final database to
 ``build/pnr/base_views/kaweah_rbn.lef``, and ``make eco1-checks`` compares
 the ECO level's LEF with it using ``scripts/check_lef_dropin.py``. In run

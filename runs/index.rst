@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow, at the slow corner for setup (ideal clock
 before the tree) and the fast corner for hold. The figures of route-1,
-route-2, route-4 to route-7, route-7k, route-9, route-11, route-12, route-13, route-14, lp-3, eco-1, eco-4, grade-0, grade-4 and grade-1's sign-off row are signoff's
+route-2, route-4 to route-7, route-7k, route-9, route-11, route-12, route-13, route-14, lp-3, route-15a (route-15's first pass), route-15, eco-1, eco-4, grade-0, grade-4 and grade-1's sign-off row are signoff's
 (extracted parasitics, worst hold over the corners). The cts rows are the
 flow's own estimates, route-3 gives the flow's repair on the global route,
 and eco-2, eco-3, route-8, eco-5 and eco-6 the flow's own extraction.
@@ -100,6 +100,12 @@ route-14   ECO 1       +0.134   0.0      +0.038    n/a       0     566,303      
 route-14   sign-off    +0.179   0.0      +0.031    0         0     570,447       grade, release 1.4 run, SIGNOFF PASS, route-13's DEF
 route-14   sign-off    +0.181   0.0      +0.037    0         0     563,476       low-power, release 1.4 run, SIGNOFF PASS, 25.26 mW, lp-2's DEF
 lp-3       sign-off    +0.181   0.0      +0.037    0         0     563,480       ECO holds the loop margin: +0.345 ns worst macro, SIGNOFF PASS
+route-15a  sign-off    -0.035   -0.07    +0.039    0         0     565,046       low-power with ECO 2, first pass, SIGNOFF FAIL on one ring path
+route-15a  sign-off    +0.239   0.0      +0.041    0         0     568,794       ECO level with ECO 2, first pass, SIGNOFF FAIL, one pin undriven
+route-15   sign-off    +0.144   0.0      +0.038    0         0     566,303       base, release 1.5 run, SIGNOFF PASS, route-14's figures
+route-15   sign-off    +0.239   0.0      +0.041    0         0     568,794       ECO level with ECO 2, new layout, SIGNOFF PASS, 30.99 mW
+route-15   sign-off    +0.088   0.0      +0.034    0         0     578,743       grade with ECO 2, SIGNOFF PASS
+route-15   sign-off    +0.141   0.0      +0.039    0         0     565,060       low-power with ECO 2, SIGNOFF PASS, 24.95 mW, drop-in miss
 =========  ==========  =======  =======  ========  ========  ====  ============  ===============================
 
 Hold before the clock tree is the macros' input hold, repaired after the tree.
@@ -136,6 +142,8 @@ Records
    route-14
    release-1.4
    power-1
+   route-15
+   release-1.5
 
-.. image:: route-13.png
-   :alt: Final layout of the ECO level, run route-13
+.. image:: route-15.png
+   :alt: Final layout of the ECO level, run route-15

@@ -16,46 +16,46 @@ kaweah_rbn,timed_endpoints,16499
 kaweah_rbn,wire_length_um,2.14388e+06
 kaweah_rbn_125mhz,bench_latency_cycles,16
 kaweah_rbn_125mhz,bench_view_cycles,4096
-kaweah_rbn_125mhz,cell_area_um2,570447
+kaweah_rbn_125mhz,cell_area_um2,578743
 kaweah_rbn_125mhz,core_area_um2,2.21141e+06
 kaweah_rbn_125mhz,die_area_um2,2.3559e+06
 kaweah_rbn_125mhz,excepted_endpoints,0
 kaweah_rbn_125mhz,exceptions,1
-kaweah_rbn_125mhz,hold_slack_ns,0.030837
+kaweah_rbn_125mhz,hold_slack_ns,0.03364
 kaweah_rbn_125mhz,latency_spread_cycles,0
 kaweah_rbn_125mhz,period_ns,8
-kaweah_rbn_125mhz,power_mw,32.5608
-kaweah_rbn_125mhz,setup_slack_ns,0.179389
-kaweah_rbn_125mhz,synth_cells,28391
-kaweah_rbn_125mhz,timed_endpoints,16499
-kaweah_rbn_125mhz,wire_length_um,2.1295e+06
+kaweah_rbn_125mhz,power_mw,32.7699
+kaweah_rbn_125mhz,setup_slack_ns,0.08826
+kaweah_rbn_125mhz,synth_cells,28502
+kaweah_rbn_125mhz,timed_endpoints,16509
+kaweah_rbn_125mhz,wire_length_um,2.21607e+06
 kaweah_rbn_eco1,bench_latency_cycles,16
 kaweah_rbn_eco1,bench_view_cycles,4096
-kaweah_rbn_eco1,cell_area_um2,566303
+kaweah_rbn_eco1,cell_area_um2,568794
 kaweah_rbn_eco1,core_area_um2,2.21141e+06
 kaweah_rbn_eco1,die_area_um2,2.3559e+06
 kaweah_rbn_eco1,excepted_endpoints,0
 kaweah_rbn_eco1,exceptions,1
-kaweah_rbn_eco1,hold_slack_ns,0.038443
+kaweah_rbn_eco1,hold_slack_ns,0.040982
 kaweah_rbn_eco1,latency_spread_cycles,0
 kaweah_rbn_eco1,period_ns,8.333
-kaweah_rbn_eco1,power_mw,30.4413
-kaweah_rbn_eco1,setup_slack_ns,0.134544
-kaweah_rbn_eco1,synth_cells,28283
-kaweah_rbn_eco1,timed_endpoints,16499
-kaweah_rbn_eco1,wire_length_um,2.14496e+06
+kaweah_rbn_eco1,power_mw,30.9938
+kaweah_rbn_eco1,setup_slack_ns,0.239475
+kaweah_rbn_eco1,synth_cells,28370
+kaweah_rbn_eco1,timed_endpoints,16509
+kaweah_rbn_eco1,wire_length_um,2.14411e+06
 kaweah_rbn_lp,bench_latency_cycles,16
 kaweah_rbn_lp,bench_view_cycles,4096
-kaweah_rbn_lp,cell_area_um2,563476
+kaweah_rbn_lp,cell_area_um2,565060
 kaweah_rbn_lp,core_area_um2,2.21141e+06
 kaweah_rbn_lp,die_area_um2,2.3559e+06
 kaweah_rbn_lp,excepted_endpoints,0
 kaweah_rbn_lp,exceptions,1
-kaweah_rbn_lp,hold_slack_ns,0.037409
+kaweah_rbn_lp,hold_slack_ns,0.038838
 kaweah_rbn_lp,latency_spread_cycles,0
 kaweah_rbn_lp,period_ns,8.333
-kaweah_rbn_lp,power_mw,25.2559
-kaweah_rbn_lp,setup_slack_ns,0.180536
-kaweah_rbn_lp,synth_cells,28384
-kaweah_rbn_lp,timed_endpoints,16559
-kaweah_rbn_lp,wire_length_um,2.08317e+06
+kaweah_rbn_lp,power_mw,24.9525
+kaweah_rbn_lp,setup_slack_ns,0.14056
+kaweah_rbn_lp,synth_cells,28462
+kaweah_rbn_lp,timed_endpoints,16569
+kaweah_rbn_lp,wire_length_um,2.12228e+06

@@ -9,26 +9,23 @@ tilted planes with four lanes, so that the backprojector on its east edge gets
 8,192 plane samples per view. A ring of per-view plane parameters in two
 256x64 SRAMs is refilled by packets in the input stream.
 
-![Final layout of the ECO level, run route-13](runs/route-13.png)
+![Final layout of the ECO level, run route-15](runs/route-15.png)
 
-The picture is the final database of the ECO level in run route-13: the four
+The picture is the final database of the ECO level in run route-15: the four
 view-buffer macros around the central channel, the ring macros at the north
 and south edges with their words in the 80 um street between the columns,
 the input logic on the west and the lanes on the east. The 27 spare-cell
 clusters are too small to see at this scale (doc/spec.rst, Spare cells).
 
-![Final layout of the 125 MHz grade, run route-13](runs/route-13-g125.png)
+![Final layout of the 125 MHz grade, run route-15](runs/route-15-g125.png)
 
-The 125 MHz grade in run route-13: the same outline, macros and straps, with
-the logic placed and routed again at 8.0 ns.
+The 125 MHz grade in run route-15: the same outline, macros and straps, with
+the logic placed and routed at 8.0 ns.
 
-![Final layout of the low-power level, run lp-2 and route-14](runs/lp-2.png)
+![Final layout of the low-power level, run route-15](runs/route-15-lp.png)
 
-The low-power level in run route-14, on the same outline, macros and straps.
-`flow/image.tcl` on route-14's final database of the level gave run lp-2's
-picture byte for byte, and route-13's pictures above stand for route-14
-too: route-14 gave the same final DEF at each level, line for line
-(runs/route-14.rst).
+The low-power level in run route-15, on the same outline, macros and
+straps.
 
 ## Levels and releases
 
@@ -37,15 +34,16 @@ The block has four levels, each with its own sign-off configuration.
 | Level | What it is | Configuration | Final database and GDS |
 |---|---|---|---|
 | `kaweah_rbn` | the base: the frozen RTL, laid out with spare cells | `signoff/kaweah_rbn.toml` | `build/pnr/7_eco.odb`, `build/pnr/8_final.gds` |
-| `kaweah_rbn_eco1` | the base with ECO 1, padding packets (opcode 0x00 sets no flag), made in the metal layers on eight spare gates | `signoff/kaweah_rbn_eco1.toml` | `build/eco1/pnr/1_eco1.odb`, `build/eco1/pnr/2_final.gds` |
-| `kaweah_rbn_125mhz` | the 125 MHz speed grade: ECO 1 in its RTL, a weight select for each wedge multiplier, laid out by the base's scripts at 8.0 ns on the base's outline, pins and macro places | `signoff/kaweah_rbn_125mhz.toml` | `build/g125/pnr/7_eco.odb`, `build/g125/pnr/8_final.gds` |
-| `kaweah_rbn_lp` | the low-power revision at 120 MHz: ECO 1 in its RTL, a clock gate for each lane stage, each quarter of the write gather and `bp_sample` (`lp/low_power.patch`), laid out by the base's scripts with `buf_8` as the clock tree's root buffer, on the base's outline, pins and macro places | `signoff/kaweah_rbn_lp.toml` | `build/lp/pnr/7_eco.odb`, `build/lp/pnr/8_final.gds` |
+| `kaweah_rbn_eco1` | the ECO level at 120 MHz: ECO 1, padding packets (opcode 0x00 sets no flag), and ECO 2, the ring's prefetch (`eco/ring_prefetch.patch`), in its RTL, laid out by the base's scripts on the base's outline, pins and macro places | `signoff/kaweah_rbn_eco1.toml` | `build/eco1/pnr/7_eco.odb`, `build/eco1/pnr/8_final.gds` |
+| `kaweah_rbn_125mhz` | the 125 MHz speed grade: ECO 1 and ECO 2 in its RTL, a weight select for each wedge multiplier, laid out by the base's scripts at 8.0 ns on the base's outline, pins and macro places | `signoff/kaweah_rbn_125mhz.toml` | `build/g125/pnr/7_eco.odb`, `build/g125/pnr/8_final.gds` |
+| `kaweah_rbn_lp` | the low-power revision at 120 MHz: ECO 1 and ECO 2 in its RTL, a clock gate for each lane stage, each quarter of the write gather and `bp_sample` (`lp/low_power.patch`), laid out by the base's scripts with `buf_8` as the clock tree's root buffer, on the base's outline, pins and macro places | `signoff/kaweah_rbn_lp.toml` | `build/lp/pnr/7_eco.odb`, `build/lp/pnr/8_final.gds` |
 
 `make signoff` builds and signs off all four. For one level alone, `make gds`
 and then `signoff run signoff/kaweah_rbn.toml` for the base, `make
-eco1-gds eco1-synth` and then `signoff run signoff/kaweah_rbn_eco1.toml`
-for the ECO level, which needs the base's final database, `make
-g125-signoff` for the grade, or `make lp-signoff` for the low-power level.
+eco1-signoff` for the ECO level, `make g125-signoff` for the grade, or `make
+lp-signoff` for the low-power level. The base is the frozen RTL and is not
+handed off; it keeps the ring defect that ECO 2 mends (doc/spec.rst,
+Engineering change 2).
 
 | Release | Commit | Level handed off | Run |
 |---|---|---|---|
@@ -54,76 +52,93 @@ g125-signoff` for the grade, or `make lp-signoff` for the low-power level.
 | 1.2 | `4657618` | `kaweah_rbn_eco1` | route-11 (runs/route-11.rst, runs/release-1.2.rst) |
 | 1.3 | `384286d` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz | route-13 (runs/route-13.rst, runs/release-1.3.rst) |
 | 1.4 | `b5f5430` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz, `kaweah_rbn_lp` at 120 MHz and 25.26 mW | route-14 (runs/route-14.rst, runs/release-1.4.rst) |
+| 1.5 | `4940b9b` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz, `kaweah_rbn_lp` at 120 MHz and 24.95 mW, each with ECO 2 | route-15 (runs/route-15.rst, runs/release-1.5.rst) |
 
-Release 1.4 adds the low-power level, with ECO 1 and the power patch in its
-RTL, on the base's outline and pins; the base, the ECO level and the grade
-are built again exactly as in release 1.3. Release 1.3 adds the 125 MHz
-grade, with ECO 1 in its RTL, on the base's outline and pins; the base and
-the ECO level are built again exactly as in release 1.2. Release 1.2 adds the spare cells to the base layout and takes one
-functional change through them as a metal-only ECO. Its hand-off views come
-from the ECO level's database. The ports, pins, outline, clock tree and
-base layers are the base's, which sign-off's `frozen` check shows (no cell
-added, removed, moved or resized).
+Release 1.5 takes ECO 2, which mends the ring's prefetch read, into every
+level that is handed off. Since ECO 2 adds cells, the ECO level is now laid
+out from its own netlist like the grade and the low-power level, and all
+three are new layouts on the base's outline, pins and macro places. The base
+is built again exactly as in releases 1.3 and 1.4. Release 1.4 added the
+low-power level, release 1.3 the 125 MHz grade, and release 1.2 the spare
+cells and ECO 1, which releases 1.2 to 1.4 took as a metal-only change on the
+base's spares (`flow/eco1.tcl`, which runs at commit `3e39757`).
 
 ## Targets and results
 
-Release 1.4 is commit `b5f5430` and rests on run route-14
-(runs/route-14.rst): `make signoff` in a fresh clone of that commit with an
-empty `build/`, in one piece from 12:46 to 15:28 UTC on 2026-12-26, with
-each layout at four threads and each sign-off run at five jobs. It built
-the base, the grade and the low-power level to GDS, signed off all four
-levels side by side and ran every level's own checks and the hand-off
-manifest. Nothing in the clone was changed while it ran. It gave `SIGNOFF
-PASS` on `kaweah_rbn` (28 checks), `kaweah_rbn_eco1` (29),
-`kaweah_rbn_125mhz` (28) and `kaweah_rbn_lp` (28, at 25.26 mW against the
-27.4 mW goal); every own check passed, and each of the 27 bad cases failed
-as it must. `make release` in the same clone then gave `SIGNOFF PASS` with
-`--release` on all four levels (29, 30, 29 and 29 checks, `record` included), and the manifest
-(runs/manifest-1.4.txt) shows that each handed-off GDS is the GDS that
-sign-off judged (runs/release-1.4.rst). `signoff/pending` is empty.
+Release 1.5 rests on run route-15
+(runs/route-15.rst). Run route-15 is `make signoff` in a fresh clone with
+an empty `build/`, with each layout at four threads and each sign-off run at
+four jobs, in two passes. The first pass, of `c412f61` (00:54 to 02:40 UTC on
+2026-12-27), laid out all four levels and found two faults in the timing ECO
+stage: it left an undriven pin in the ECO level's netlist, and the low-power
+level missed setup by 0.035 ns. `ae00b21` fixes both. The second pass ran
+`make signoff` of `ae00b21` in the same clone (02:50 to 04:00 UTC): every
+stage through the route kept its database, since its inputs were unchanged
+by content, and the ECO stage, the GDS, the views, all four sign-off runs and
+every own check ran again. It gave `SIGNOFF PASS` on `kaweah_rbn`,
+`kaweah_rbn_eco1`, `kaweah_rbn_125mhz` and `kaweah_rbn_lp` (28 checks
+each, the low-power level at 24.95 mW against the 27.4 mW goal). Every own
+check passed but one, and each of the 32 bad cases failed as it must. The
+one that failed is the low-power level's drop-in check: its models' mean
+clock insertion is 0.210 ns earlier than the ECO level's at the slow corner,
+against a tolerance of 0.1 ns, and it stands in `signoff/pending` as
+`lp-dropin` (Open items). `make release` in the same clone then gave `SIGNOFF
+PASS` with `--release` on all four levels (29 checks each, `record`
+included) and the manifest's PASS. `4940b9b` then gave the ECO level a
+`[frozen]` table (the base's ports, pins, pin order, outline and top supply
+layers), and the level's sign-off ran again on the same databases with
+`--record` and with `--release`: `SIGNOFF PASS` with 29 and 30 checks, the
+frozen check passing with 8 of 8 items, and the manifest passed again
+(runs/release-1.5.rst,
+runs/manifest-1.5.txt). Release 1.5 is commit `4940b9b`. Every level has
+`SIGNOFF PASS`, but with the low-power level's drop-in check failing, the
+design is not signed off in full: that item is open.
 
-One defect showed in route-14's log: the power breakdown in `make lp-checks`
-stopped on a missing argument and the recipe's pipe hid it. `c584698` fixes
-the recipe (and `path-classes`, which had the same pipe); its breakdown on
-route-14's sign-off folder equals run lp-2's line for line. make signoff was
-not run again for it (runs/route-14.rst).
-
-Since release 1.4, `77dc105` lets the timing ECO hold the row-position
-loop's margin; the low-power level sets it, so that level now builds with one
-`nand2` sized up (run lp-3, Open items). The base, the ECO level and the
-grade build as released.
+The base's and the grade's final DEF are the same in both passes, byte for
+byte, and the base's recorded figures equal route-14's. The ECO stage of the
+ECO level and of the low-power level changed in the second pass. No
+route-15 layout was made from an empty `build/` in one pass of one commit.
 
 | Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) | 125 MHz grade (`kaweah_rbn_125mhz`) | Low-power level (`kaweah_rbn_lp`) |
 |---|---|---|---|---|---|
-| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.144 ns, every endpoint met in both modes | +0.134 ns, the same path | +0.179 ns, `u_wedge.row_start` to `chan_product_1[16]`, every endpoint met in both modes | +0.181 ns, `u_wedge.row_start` to `chan_product_1[17]`, every endpoint met in both modes; every path class +0.18 ns or more |
-| Row-position loop, one cycle, no exception | slack >= 0 | +0.434 to +0.592 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.434 to +0.593 ns | +0.337 (`u_sram_a_even`), +0.514, +0.362, +0.408 ns (`a_odd`, `b_even`, `b_odd`), no delay cell | +0.387, +0.484, +0.374 and +0.256 ns (`a_even`, `a_odd`, `b_even`, `b_odd`), no delay cell; `b_odd` is under the level's +0.30 ns margin |
-| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.038 ns (fast corner), met in both modes at every corner | +0.038 ns | +0.031 ns (fast corner), both modes, every corner | +0.037 ns (fast corner), both modes, every corner |
+| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.144 ns, every endpoint met in both modes | +0.239 ns, `u_plane_seq.plane_z[1]` to `plane_z[71]`, every endpoint met in both modes | +0.088 ns, `u_wedge.row_start` to `chan_product_1[17]`, every endpoint met in both modes | +0.141 ns, `u_ingress.in_data[41]` to `u_ring.offset_end[24]`, every endpoint met in both modes; every other path class +0.28 ns or more |
+| Row-position loop, one cycle, no exception | slack >= 0 | +0.434 to +0.592 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.391, +0.487, +0.479 and +0.808 ns (`a_even`, `a_odd`, `b_even`, `b_odd`) | +0.267, +0.431, +0.509 and +0.498 ns | +0.502, +0.554, +0.662 and +0.591 ns, above the level's +0.30 ns margin at every macro |
+| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.038 ns (fast corner), met in both modes at every corner | +0.041 ns | +0.034 ns | +0.039 ns |
 | Shift mode, 40 ns | slack >= 0 | met | met | met | met |
-| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | met | met at every corner in both modes | met at every corner in both modes |
-| Clock slew at typical | 150 ps | 119 ps, at a spare flop | 119 ps | 127 ps | 90 ps |
-| Clock skew over all registers, slow | (reported) | 0.424 ns, port skew 0.228 ns | the same | 0.267 ns, port skew 0.151 ns | 0.475 ns, port skew 0.292 ns |
+| Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | met | met | met |
+| Clock slew at typical | 150 ps | 119 ps, at a spare flop | 129 ps | 113 ps | 113 ps |
+| Clock skew over all registers, slow | (reported) | 0.424 ns, port skew 0.228 ns | 0.234 ns, port skew 0.140 ns | 0.319 ns, port skew 0.206 ns | 0.388 ns, port skew 0.223 ns |
 | Throughput | 4,096 cycles per view | 4,096 | 4,096 | 4,096, so 30,518 views/s at 125 MHz | 4,096 |
 | Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | 16, spread 0 | 16, spread 0 | 16, spread 0 |
-| Size | about 31,000 cells | 28,296 synthesized with buffers, 27,105 by the size check (LANES = 4) | 28,283 and 27,080 for the patched RTL's own synthesis | 28,391 and 27,205 (the grade's patch adds 108) | 28,384 and 27,175 (the power patch adds 101) |
-| Outline | 1.6:1 at 54% start utilization, fixed at RTL freeze | die 1,941.60 x 1,213.38 um, core 1,881.12 x 1,175.58 um, 1.6002:1, 53.84% | the same | the same, and the same LEF pins and obstructions (`make g125-checks`) | the same, and the same LEF pins and obstructions (`make lp-checks`) |
-| Cell area, utilization | | 566,303 um2, 61.19% | the same | 570,447 um2, 61.37% | 563,476 um2, 61.06% |
-| Spare cells | (release 1.2) about 1 to 2% of the cell area | 27 clusters, 810 cells, 8,426 um2 (1.5%); utilization 61.19% with them, 60.81% without | 8 gates of cluster `spare_c17` used | the same 27 clusters, placed by the same script; reach about 337 um per long net at 8.0 ns | the same 27 clusters, placed by the same script |
+| Size | about 31,000 cells | 28,296 synthesized with buffers, 27,105 by the size check (LANES = 4) | 28,370 and 27,162 | 28,502 and 27,308 | 28,462 and 27,249 |
+| Outline | 1.6:1 at 54% start utilization, fixed at RTL freeze | die 1,941.60 x 1,213.38 um, core 1,881.12 x 1,175.58 um, 1.6002:1, 53.84% | the same, and the same LEF pins and obstructions as the base's abstract (`make eco1-checks`) | the same, and the same LEF pins and obstructions as the ECO level's (`make g125-checks`) | the same, and the same LEF pins and obstructions (`make lp-checks`) |
+| Cell area, utilization | | 566,303 um2, 61.19% | 568,794 um2, 61.30% | 578,743 um2, 61.75% | 565,060 um2, 61.13% |
+| Spare cells | (release 1.2) about 1 to 2% of the cell area | 27 clusters, 810 cells, 8,426 um2 (1.5%); utilization 61.19% with them, 60.81% without | the same 27 clusters, placed by the same script, all unused | the same; reach about 337 um per long net at 8.0 ns | the same |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
-| Static IR drop | 36 mV (3%) per rail | 1.01 mV on VDD, 0.92 mV on VSS, at 30.43 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | the same, at 30.44 mW | 0.91 mV worst rail, at 32.56 mW | 1.19 mV worst rail, at 25.26 mW |
-| Power, sustained workload, typical corner | (release 1.4) at most 27.4 mW for the low-power level, 10% under the ECO level | 30.43 mW | 30.44 mW | 32.56 mW | 25.26 mW, of which clock network 7.06, sequential 8.61, combinational 6.53, macros 3.05 (sign-off's figure; runs/power-1.rst) |
+| Static IR drop | 36 mV (3%) per rail | 1.01 mV worst rail, at 30.43 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | 1.15 mV, at 30.99 mW | 1.14 mV, at 32.77 mW | 1.24 mV, at 24.95 mW |
+| Power, sustained workload, typical corner | (release 1.4) at most 27.4 mW for the low-power level, 10% under the ECO level | 30.43 mW | 30.99 mW, of which clock network 9.55 | 32.77 mW | 24.95 mW, of which clock network 6.92, sequential 8.64, combinational 6.34, macros 3.05 (sign-off's figure) |
 | DRC, LVS | no marker, no mismatch | both pass, DRC without the density rules (doc/integration.rst) | both pass; the hand-off GDS is this GDS | both pass | both pass |
 | Antennas | no violation | none | none | none | none |
-| rtl and equivalence | every register shown equal | both pass; in rtl 362 of 11,058 compare points rest on 20,000 random cycles | both pass against the patched RTL; 361 points on random cycles | both pass against the grade's RTL | both pass against the level's RTL; 362 points on random cycles |
-| Scan | full scan, eight chains | 3,083 flops in 8 chains of 385 and 386, shift simulated through every chain; the 27 spare flops are outside the chains | the same | 3,083 flops in its own 8 chains, shift simulated through every chain | 3,083 flops in its own 8 chains, shift simulated through every chain |
+| rtl and equivalence | every register shown equal | both pass; in rtl 362 of 11,058 compare points rest on 20,000 random cycles | both pass against the level's RTL; 363 points on random cycles | both pass; 363 points | both pass; 361 points |
+| Scan | full scan, eight chains | 3,083 flops in 8 chains of 385 and 386, shift simulated through every chain; the 27 spare flops are outside the chains | 3,085 flops in its own 8 chains, shift simulated through every chain | the same | the same |
 | Coverage | 90% of lines and branches | 100%, with the convex saturation excluded | 100% | 100% | 100% |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; each of the three survivors fails a proof (`make formal-bad`) | 29 of 30 and 18 of 20, the same survivors | 29 of 30 and 18 of 20, the same survivors | 30 of 30 and 19 of 20; survivor 107 is the row-15 test change that `read_rules` fails on |
-| Gate-level bench | every run on both netlists | passes | passes, on the patched bench | passes | passes, on the patched bench |
+| Gate-level bench | every run on both netlists | passes | passes, on the patched bench with the extended `ring_offsets` | passes | passes |
 
-Every figure is route-14's. Route-14 repeated route-13's base, ECO level
-and grade, and run lp-2's low-power level, exactly: the same final DEF,
-line for line, and the same recorded figures but the rtl check's simulation
-time (runs/route-14.rst). Route-13 had repeated route-11 and route-12 and
-grade-4 in the same way.
+Every figure is route-15's second pass.
+
+### Changes from release 1.4
+
+| Change | Why | Effect |
+|---|---|---|
+| ECO 2: an entry committed with no entry held ahead of it goes into the ring's prefetch register from its write data (`eco/ring_prefetch.patch`, at the ECO level, the grade and the low-power level) | a commit right behind a view's own `RING_B` pushed that entry's read past its take, so a broken pair cost two views | the extended `ring_offsets` case passes at all three levels and fails on the frozen `rbn_ring.sv` (`make eco1-checks-bad`); 2 flip-flops more, and 78 to 111 more synthesized cells than in release 1.4 |
+| The ECO level is laid out from its own netlist by the base's stages (`eco/eco1.mk`); its frozen check keeps the base's ports, pins, pin order, outline and top supply layers, and its LEF is held to an abstract of the base's database (`make base-lef`) | ECO 2 needs new cells, which the spares cannot give | setup +0.239 ns, 30.99 mW; the clock insertion moved (Open items) |
+| The timing ECO moves the loads on a removed rebuffer run's inner nets too (`flow/eco.tcl`) | route-15's first pass left `_40167_.A1` undriven at the ECO level | structure, equivalence and the gate-level bench pass; nothing changes at the base or the grade |
+| With `SLOW_SLEW` set, the timing ECO gives a gate with no larger size that drives more than that slew on a path under its margin a `buf_4` beside it (`flow/eco.tcl`; `flow/lp.mk` sets 0.8 ns) | an `xor2_1` drove 97 fF at 1.26 ns of slew into the ring at the low-power level, which missed setup by 0.035 ns | that path +0.141 ns |
+| The low-power level's loop margin (`LOOP_MARGIN` = 0.32 ns, `77dc105`) is in a release | release 1.4's level had +0.256 ns at `u_sram_b_odd` | +0.502 to +0.662 ns at the four macros; the step found nothing to size in route-15 |
+| `read_rules` and `third_read` cut `plane_curve` again, and every cutpoint counts its selection first | the cut named a wire that no longer existed, and yosys cut nothing | both proofs pass with all six sequencer outputs cut; `formal_stale_cut` fails as it must |
+| The floorplan check holds 40 um beside each macro | it held 20 um while the rows are cut 40 um | passes at every level; `floorplan_keep_out` fails as it must |
+| make signoff's own checks run with `-k` | one failing check hid the ones after it | every check runs and the make exits non-zero |
 
 ### Changes from release 1.3
 
@@ -190,8 +205,10 @@ ring gives them and sign-extended after the register, and the wedge's tag
 stages are packed arrays. Ports, latency and outputs are unchanged. The
 outline is fixed at the frozen netlist's figures (doc/spec.rst, Die size). Release 1.1 changes
 neither the RTL nor the testbench, and release 1.2 leaves both as they are
-at the base level. The ECO level's change to the RTL, the model, the cases
-and the testbench is the patch `eco/padding.patch`, applied to a copy.
+at the base level. The handed-off levels' changes to the RTL, the model,
+the cases, the testbench and the proofs are patches applied to a copy:
+`eco/padding.patch` (ECO 1) and `eco/ring_prefetch.patch` (ECO 2) at every
+handed-off level, then `grade/weight_select.patch` or `lp/low_power.patch`.
 
 ## Tools and commands
 
@@ -221,14 +238,14 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make own-checks own-checks-bad` | the own checks, and each check on its bad input (the proofs included) |
 | `make g125-src g125-bench g125-synth g125-layout` | the grade's sources (the frozen RTL with `eco/padding.patch`, `eco/ring_prefetch.patch` and `grade/weight_select.patch`), its bench, its synthesis, and its layout by the base's stages in `build/g125/pnr` with the SDC written at 8.0 ns (`make g125-sdc`) |
 | `make g125-signoff` | the grade's layout, `signoff run` on it and its views in `build/g125/pnr/views` |
-| `make g125-checks g125-checks-bad` | the own checks on the grade: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack at 8.0 ns, its LEF and clock insertion against the base's (`scripts/check_lef_dropin.py`), and the path classes; and the drop-in check on a moved pin, a grown outline and a late model |
+| `make g125-checks g125-checks-bad` | the own checks on the grade: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack at 8.0 ns, its LEF and clock insertion against the ECO level's (`scripts/check_lef_dropin.py`), and the path classes; and the drop-in check on a moved pin, a grown outline and a late model |
 | `make path-classes` | worst slack by path class on a signed-off level (`scripts/path_classes.tcl`) |
 | `make g125-figures` | the grade's pin, clock and port timing tables for doc/integration.rst |
 | `make manifest manifest-bad` | `build/manifest.txt`: SHA-256 of each level's hand-off views (GDS, LEF, Liberty slow and fast, both netlists, SPEF slow and fast, SDC of both modes), each handed-off GDS held to the sum that sign-off recorded for the GDS it judged (`scripts/handoff_manifest.py`); and the same on the ECO level's views with the base's GDS, which must fail |
 | `make release` | `signoff run --release` on all four levels side by side at four jobs each, in `build/signoff-release`, then the manifest with those reports too |
 | `make lp-src lp-bench lp-formal lp-synth lp-layout` | the low-power level's sources (the frozen RTL and `formal/` with `eco/padding.patch`, `eco/ring_prefetch.patch` and `lp/low_power.patch`), its bench, the proofs on its RTL with `lane_gates`, its synthesis, and its layout by the base's stages in `build/lp/pnr` |
 | `make lp-signoff` | the low-power level's layout, `signoff run` on it and its views in `build/lp/pnr/views` |
-| `make lp-checks lp-checks-bad` | the own checks on the low-power level: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack, its LEF and clock insertion against the base's, the path classes and the power breakdown; and the drop-in check on a moved pin, `lane_gates` on three gates held open, and the power breakdown without the workload's length and on the base's netlist |
+| `make lp-checks lp-checks-bad` | the own checks on the low-power level: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack, its LEF and clock insertion against the ECO level's, the path classes and the power breakdown; and the drop-in check on a moved pin, `lane_gates` on three gates held open, and the power breakdown without the workload's length and on the base's netlist |
 | `make lp-power POWER_OUT=build/signoff/NAME` | power by unit, clock domain, register group and macro access from a sign-off run's power folder (`scripts/power_breakdown.py`) |
 
 `build/` holds every result and can be a link to a cache folder.
@@ -253,34 +270,43 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- The released low-power level (route-14, as lp-2) has +0.256 ns on the
-  row-position loop at `u_sram_b_odd`, under the level's +0.30 ns margin;
-  the other three macros have +0.374 to +0.484 ns. The cause is traced:
-  column B's last address mux for that macro sits about 290 um north of its
-  pins and drives the whole wire itself (runs/power-1.rst). Since release
-  1.4 the timing ECO sizes the loop's cells up to a margin that the level
-  sets (`LOOP_MARGIN` = 0.32 ns in `flow/lp.mk`); development run lp-3 (the
-  new ECO stage on route-14's routed level) sized one `nand2_1` to
-  `nand2_2` and gave `SIGNOFF PASS` at 25.26 mW with +0.345 to +0.484 ns at
-  the four macros, setup and hold as before. This is not yet in
-  a release: a clean `make signoff` of the commit that brings it has not
-  been run. `make loop-slack` holds the loop to 0 ns, not to the level's
-  margin. The level's gate table and `lane_gates` hold for `LANES` = 4 only.
-- Route-14's make signoff exited 0 although its power breakdown had stopped
-  on a missing argument (fixed in `c584698`, run afterwards on route-14's
-  folder, not by a new make signoff).
-- `flow/lp.mk` repeats the shape of `flow/grade.mk`'s recipes (source
-  copy, bench, layout, sign-off and checks of a level); the `duplicates`
-  tool reports it as repeated boilerplate.
+- The low-power level fails its drop-in check against the ECO level: the
+  mean clock-tree arc of its models is 1.876 ns at the slow corner and
+  0.811 ns at the fast one, against the ECO level's 2.085 and 0.905 ns
+  (tolerances 0.1 and 0.05 ns). A chip that swaps it in for the ECO level
+  must balance to its own models' insertion delay. The grade passes (2.033
+  and 0.888 ns). All three levels are new layouts, and their clock trees
+  came out differently: models written from the base's database, whose tree
+  is release 1.4's ECO level's, give 1.880 and 0.804 ns, so release 1.5's
+  ECO level arrives 0.205 ns later at the slow corner than release 1.4's
+  and the grade 0.153 ns later, while the low-power level is within
+  0.005 ns. Those base models were written once, outside make, by
+  `flow/views.tcl` on route-15's base database. The chip must take release
+  1.5's insertion delay from its Liberty.
+- Route-15 is two passes of `make signoff` in one clone, the second after
+  the ECO fix, not one pass of one commit from an empty `build/`
+  (runs/route-15.rst).
+- The base `kaweah_rbn` keeps the frozen RTL, so it keeps the ring defect
+  that ECO 2 mends. It is not handed off.
+- The timing ECO's setup repair swapped pins on 16 cells at the low-power
+  level although it is run with the sizing move alone; the ECO level, the
+  grade and the base show no swap. The swaps are in the signed-off
+  database.
+- `SLOW_SLEW` is set at the low-power level only, and `LOOP_MARGIN` too;
+  `make loop-slack` holds the loop to 0 ns, not to the level's margin. The
+  level's gate table and `lane_gates` hold for `LANES` = 4 only.
+- `flow/lp.mk`, `flow/grade.mk` and `eco/eco1.mk` repeat the shape of one
+  another's recipes (source copy, bench, layout, sign-off and checks of a
+  level); the `duplicates` tool reports it as repeated boilerplate.
 - Sign-off's power figure leaves out about 6.4 mW of the view buffer's
   access energy at every level: the power check takes the probability of
   each of the macros' access conditions as the product of the pins'
   probabilities, while the enables are correlated (runs/power-1.rst, Macro
-  accesses). The 27.4 mW goal is judged on that figure, as the ECO level's
-  30.44 mW was; the true draw is about 6.4 mW higher at each level.
+  accesses). The 27.4 mW goal is judged on that figure, as release 1.4's ECO
+  level's 30.44 mW was; the true draw is about 6.4 mW higher at each level.
 - Mutant survivors. The mutant check runs only the bench, and the bench
   sees only the ports (the design check fails a bench that reaches inside the
-  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's, route-9's, both levels of route-11 and the three released levels of route-13 and route-14). The low-power level's draw (lp-2 and route-14) leaves one, 107, the same change to column A's row-15 test as 109. Each breaks the
+  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's to route-15's, at the base, the ECO level and the grade). The low-power level's draw (lp-2, route-14 and route-15) leaves one, 107, the same change to column A's row-15 test as 109. Each breaks the
   specification's gate or read table, and a proof in `formal/` fails on it
   (`make formal-bad`).
 
@@ -312,20 +338,23 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   the chip's bump positions, which the block does not know.
 - The scan chains have no lockup latches and ignore clock-gate domains; the
   shift simulation runs on the routed netlist with an ideal clock.
-- Setup margin is thinnest on one path class. The wedge's channel product
-  (`u_wedge.row_start` to `chan_product_1`) has +0.144 ns at the base,
-  +0.134 ns at the ECO level and +0.179 ns at the grade, where the
-  plane sequencer's `plane_d[71]` follows at +0.205 ns. Hold has +0.038 ns
-  at the base and +0.031 ns at the grade, at the fast corner. The timing
-  ECO sizes only, since pin swaps promised more than they kept on a new
-  extraction (runs/route-8.rst).
+- Setup margin is thinnest at the grade: the wedge's channel product
+  (`u_wedge.row_start` to `chan_product_1[17]`) has +0.088 ns there and
+  +0.144 ns at the base. The ECO level's worst path is the plane
+  sequencer's (+0.239 ns) and the low-power level's the ring's `RING_B`
+  sums (+0.141 ns). Hold has +0.034 to +0.041 ns at the fast corner. The
+  timing ECO sizes (and swaps pins, above), since new buffers promised more
+  than they kept on a new extraction (runs/route-8.rst); the low-power
+  level's one slow-driver buffer is the exception.
 - Spare cells. The spare flops are sinks of the clock tree and give the
   run's worst clock slew (119 ps against 150 ps). No ECO has yet used a spare
   flop, a spare antenna diode or a spare buffer, so those uses are untested.
-  The street between the columns has no rows and so no spares. The ECO's
-  incremental route also changed wires of 73 nets that it did not touch.
-- The grade's drop-in check holds the mean of the models' clock-tree arcs
-  (within 0.1 ns slow, 0.05 ns fast) and their spread (not wider). Its
+  The street between the columns has no rows and so no spares. The
+  metal-only ECO 1 of releases 1.2 to 1.4 also changed wires of 73 nets
+  that it did not touch.
+- The drop-in check holds the mean of the models' clock-tree arcs (within
+  0.1 ns slow, 0.05 ns fast) and their spread (no more than the same
+  tolerance wider) to the ECO level's. Its
   first form held each arc to the tolerance and failed on grade-3, whose
   tree is better balanced than the base's (earliest arc 0.12 ns later,
   latest 0.10 ns earlier, mean 0.013 ns later at the slow corner). The
@@ -335,7 +364,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 - At 8.0 ns the loop, the reads, the wedge's products and the plane
   sequencer have no 2 ns to spare, so an ECO through the spares on those
   paths must be judged on its own timing, not on the reach.
-- The hand-off manifest (`make manifest`, runs/manifest-1.4.txt) holds
+- The hand-off manifest (`make manifest`, runs/manifest-1.5.txt) holds
   each handed-off GDS to the SHA-256 that sign-off recorded for the GDS it
   judged. It shows identity of the files, not what the chip's own streaming
   or fill will do with them, and the base level has no views of its own.
