@@ -58,7 +58,8 @@ Release 1.5 takes ECO 2, which mends the ring's prefetch read, into every
 level that is handed off. Since ECO 2 adds cells, the ECO level is now laid
 out from its own netlist like the grade and the low-power level, and all
 three are new layouts on the base's outline, pins and macro places. The base
-is built again exactly as in releases 1.3 and 1.4. Release 1.4 added the
+is built from the same RTL and scripts as in release 1.4 and gives the same
+recorded figures. Release 1.4 added the
 low-power level, release 1.3 the 125 MHz grade, and release 1.2 the spare
 cells and ECO 1, which releases 1.2 to 1.4 took as a metal-only change on the
 base's spares (`flow/eco1.tcl`, which runs at commit `3e39757`).
