@@ -101,20 +101,33 @@ early: $(PNR_DIR)/4_place.odb
 ci:
 	bash .ci/run
 
-# The four levels are laid out and signed off side by side. The grade and
-# the low-power level take the ECO level's LEF and Liberty in their drop-in
-# checks, so the own checks wait for all four, and each of them runs even
-# when another fails.
+# The four levels are laid out and signed off side by side. The ECO level's
+# frozen check reads the base's final database, so its sign-off starts once
+# the base's own process has finished the ECO stage and its layout is done;
+# a second process would otherwise run the base's ECO stage again. The grade
+# and the low-power level take the ECO level's LEF and Liberty in their
+# drop-in checks, so the own checks wait for all four, and each of them runs
+# even when another fails.
 SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := build/logs
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory eco1-signoff >$(SIGNOFF_LOGS)/signoff_eco1.out 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco1-layout >$(SIGNOFF_LOGS)/signoff_eco1.out 2>&1 & eco=$$!; \
 	  $(MAKE) --no-print-directory g125-signoff >$(SIGNOFF_LOGS)/signoff_g125.out 2>&1 & grade=$$!; \
 	  $(MAKE) --no-print-directory lp-signoff >$(SIGNOFF_LOGS)/signoff_lp.out 2>&1 & low_power=$$!; \
-	  status=0; $(MAKE) --no-print-directory base-signoff || status=1; \
-	  wait $$eco || status=1; wait $$grade || status=1; wait $$low_power || status=1; \
+	  status=0; \
+	  if $(MAKE) --no-print-directory eco; then \
+	    $(MAKE) --no-print-directory base-signoff & base=$$!; \
+	    if wait $$eco; then \
+	      $(MAKE) --no-print-directory eco1-signoff >>$(SIGNOFF_LOGS)/signoff_eco1.out 2>&1 || status=1; \
+	    else status=1; fi; \
+	    wait $$base || status=1; \
+	  else \
+	    echo "signoff: the base's layout failed, so neither the base nor the ECO level is signed off"; \
+	    wait $$eco; status=1; \
+	  fi; \
+	  wait $$grade || status=1; wait $$low_power || status=1; \
 	  tail -n 1 $(SIGNOFF_LOGS)/signoff_eco1.out $(SIGNOFF_LOGS)/signoff_g125.out $(SIGNOFF_LOGS)/signoff_lp.out; \
 	  $(MAKE) -k --no-print-directory own-checks own-checks-bad loop-slack eco1-checks eco1-checks-bad check-views-bad \
 	    g125-checks g125-checks-bad lp-checks lp-checks-bad manifest manifest-bad || status=1; \
@@ -130,7 +143,7 @@ CHECKS_DIR := build/checks
 SCAN_DB ?= $(FINAL_DB)
 OUTLINE_DB ?= $(FINAL_DB)
 
-.PHONY: own-checks own-checks-bad four-state scan-shift measure-targets loop-slack check-views check-views-bad density-trial integration-figures
+.PHONY: own-checks own-checks-bad stage-lock-bad four-state scan-shift measure-targets loop-slack check-views check-views-bad density-trial integration-figures
 
 # Row-position loop at each macro, on sign-off's database and slow SPEF
 SIGNOFF_OUT := build/signoff/$(TOP)
@@ -173,7 +186,8 @@ formal-bad:
 	$(call must_fail,formal/run.sh third_read spread-read,formal_spread_read,failed assertion third_read_proof)
 	$(call must_fail,formal/run.sh read_rules stale-cut,formal_stale_cut,selection contains 5 elements instead of the asserted 6: @plane_outputs)
 
-own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb formal-bad
+own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb $(FINAL_DB) formal-bad stage-lock-bad
+	$(call must_fail,ANTENNA_SOURCE=$(FINAL_DB) PNR_DIR=$(CHECKS_DIR)/bad $(OPENROAD) -exit -no_init -no_splash tests/cases/antenna_left.tcl,antenna_left,nets with antenna violations after the repair rounds: 1 )
 	$(call must_fail,scripts/four_state_sim.sh --skip-reset,four_state_skip_reset,bp_valid = x)
 	$(call must_fail,scripts/four_state_sim.sh --rtl-edit tests/cases/four_state_lost_reset.sed,four_state_lost_reset,st_ring_count = x)
 	$(call must_fail,scripts/scan_shift_sim.sh --db $(PNR_DIR)/4_place.odb --chains-edit tests/cases/scan_chain_short.awk,scan_chain_short,chain 3: [0-9]* flops.*[1-9][0-9]* mismatches)
@@ -188,6 +202,14 @@ own-checks-bad: $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/4_place.odb formal-bad
 	sed -f tests/cases/loop_slack_fast_clock.sed $(SDC_FUNC) >$(CHECKS_DIR)/bad/fast_clock.sdc
 	$(call must_fail,SDC_FUNC=$(CHECKS_DIR)/bad/fast_clock.sdc LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) $(OPENROAD) -exit -no_init -no_splash scripts/loop_slack.tcl,loop_slack_fast_clock,FAIL  loop slack u_sram_a_even: -)
 	$(call must_fail,MEASURE_OUTLINE=$(PNR_DIR)/4_place.odb MEASURE_SDC="$(SDC_FUNC) tests/cases/measure_targets_clock_slew.sdc" $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl,measure_targets_clock_slew,FAIL  clock-path transition limit)
+
+# A stage that another process holds must not start. The floorplan stage of a
+# scratch folder is started while this make holds its lock.
+STAGE_LOCK_DIR := $(CHECKS_DIR)/bad/stage_lock
+
+stage-lock-bad: $(SYNTH_NETLIST)
+	@rm -rf $(STAGE_LOCK_DIR) && mkdir -p $(STAGE_LOCK_DIR)/logs
+	$(call must_fail,flock $(STAGE_LOCK_DIR)/logs/1_floorplan.lock $(MAKE) --no-print-directory PNR_DIR=$(STAGE_LOCK_DIR) floorplan,stage_lock,1_floorplan: another process is running this stage)
 
 # Hand-off views, checked as make views leaves them
 VIEW_PERIOD ?= 8.333

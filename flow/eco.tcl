@@ -422,8 +422,13 @@ global_connect
 check_placement
 route_eco $pnr_dir/reports/7_eco_drc.rpt
 
-# Antennas left by the new wires get diodes and another incremental route
-if {[check_antennas] > 0} {
+# Antennas left by the new wires
+# As in the route stage, rounds of diodes and incremental routes go on while
+# a net violates, and one left after the last round stops the stage.
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
+  incr round
+  puts "eco: antenna round $round"
   set before [placement_state]
   remove_fillers
   global_route -start_incremental
@@ -436,7 +441,7 @@ if {[check_antennas] > 0} {
   check_placement
   route_eco $pnr_dir/reports/7_eco_drc.rpt
 }
-check_antennas -report_file $pnr_dir/reports/7_eco_antenna.rpt
+require_no_antennas $pnr_dir/reports/7_eco_antenna.rpt
 
 save_stage 7_eco.odb
 write_def $pnr_dir/7_eco.def

@@ -33,15 +33,23 @@ FINAL_GDS := $(PNR_DIR)/8_final.gds
 # (PNR_OPTIONS, and PNR_ECO_OPTIONS for the ECO alone).
 define pnr_sum
 	@mkdir -p $(PNR_DIR)/sums
-	@{ echo "$(strip $(PNR_NETLIST) $(PNR_SDC) $(2))"; md5sum $(1); } >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo "$(strip $(PNR_NETLIST) $(PNR_SDC) $(2))"; md5sum $(1); } >$$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+# A stage holds a lock on its folder's stage name while it runs, and fails at
+# once if another process holds it, so two makes never run one stage on one
+# folder together.
+define stage_lock
+	@mkdir -p $(PNR_DIR)/logs
+	( flock -n 9 || { echo "$(2): another process is running this stage in $(PNR_DIR)"; exit 75; }; \
+	  $(1) ) 9>$(PNR_DIR)/logs/$(2).lock
 endef
 
 define pnr_run
-	@mkdir -p $(PNR_DIR)/logs
-	$(OPENROAD) -exit -no_init -no_splash $(1) >$(PNR_DIR)/logs/$(2).log 2>&1 \
-	  || { tail -30 $(PNR_DIR)/logs/$(2).log; exit 1; }
-	@grep -E '^([0-9]_[a-z]+|floorplan|scan|pdn|place|cts|route|gds):' $(PNR_DIR)/logs/$(2).log || true
+	$(call stage_lock,$(OPENROAD) -exit -no_init -no_splash $(1) >$(PNR_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(PNR_DIR)/logs/$(2).log; exit 1; },$(2))
+	@grep -E '^([0-9]_[a-z]+|floorplan|scan|pdn|place|cts|route|gds|antennas):' $(PNR_DIR)/logs/$(2).log || true
 endef
 
 .PHONY: floorplan scan pdn place cts route eco finish gds views check-floorplan check-floorplan-bad pnr-tcl pnr-force
@@ -104,8 +112,8 @@ $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb $(PNR_DIR)/sums/eco
 # changed nets again. Its database is the final one: the GDS, the views and
 # sign-off take it.
 $(FINAL_GDS): $(FINAL_DB) $(PNR_DIR)/sums/gds
-	$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(FINAL_DEF) -rd gds=$@ \
-	  >$(PNR_DIR)/logs/8_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/8_gds.log; exit 1; }
+	$(call stage_lock,$(KLAYOUT) -zz -r flow/gds.py -rd routed_def=$(FINAL_DEF) -rd gds=$@ \
+	  >$(PNR_DIR)/logs/8_gds.log 2>&1 || { tail -30 $(PNR_DIR)/logs/8_gds.log; exit 1; },8_gds)
 
 # Hand-off views from the final database and its GDS, one OpenROAD session
 # for the abstract and netlists, one per mode for the SDC and one per corner

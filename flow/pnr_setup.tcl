@@ -177,6 +177,17 @@ proc repair_antennas_with_held_nets {args} {
   }
 }
 
+# A routing stage repairs antennas for up to this many rounds, then checks.
+set antenna_rounds 4
+
+proc require_no_antennas {report} {
+  set violations [check_antennas -report_file $report]
+  if {$violations > 0} {
+    error "nets with antenna violations after the repair rounds: $violations ($report)"
+  }
+  puts "antennas: no violation"
+}
+
 # Clock insertion delay
 # A chip balances its tree to the block's insertion delay, so the mean of the
 # four clock-tree arcs of every level's Liberty models must stay within the

@@ -54,8 +54,14 @@ check_placement
 detailed_route \
   -output_drc $pnr_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Antennas left by the detailed route get diodes and a second route
-if {[check_antennas] > 0} {
+# Antennas left by the detailed route
+# Each round puts diodes on the nets that still violate and routes again. A
+# violation left after the last round stops the stage, since sign-off would
+# fail on it.
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
+  incr round
+  puts "route: antenna round $round"
   remove_fillers
   repair_antennas_with_held_nets sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_placement
@@ -65,7 +71,7 @@ if {[check_antennas] > 0} {
   detailed_route \
     -output_drc $pnr_dir/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
-check_antennas -report_file $pnr_dir/reports/6_antenna.rpt
+require_no_antennas $pnr_dir/reports/6_antenna.rpt
 
 save_stage 6_route.odb
 write_def $pnr_dir/6_route.def
