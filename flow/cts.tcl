@@ -44,10 +44,6 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list {sg13g2_buf_4 sg13g2_buf_8
 # Each macro's clock pin joins the ungated leaf net whose driver is nearest
 # the registers that capture its A_DOUT. Leaves behind a clock gate are
 # never used, since the macro's clock must run while its readers sleep.
-proc is_clock_repeater {inst} {
-  return [regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]
-}
-
 proc sink_count {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -291,89 +287,26 @@ foreach {macro root_net} $sram_clock_nets {
 
 # Insertion delay
 # Buffers between clk and the tree's root bring the tree's insertion delay
-# towards the reference (pnr_setup.tcl, Clock insertion delay). Here it is
-# measured with write_timing_model on placement estimates and the flow's
-# constraints, whose driving cell on clk the views leave out. On route-16's
-# trees this measure lay 0.144 to 0.223 ns (slow) and 0.066 to 0.114 ns
-# (fast) above the views' measure of the routed, extracted tree, so the
-# targets here are the reference plus 0.10 and 0.04 ns: the routed tree then
-# lies at or below the reference, and the ECO stage sizes the root buffers
-# up to it on the extraction, which can only add delay. sg13g2_buf_16, the
-# smallest step (about 0.1 ns slow), goes in until the slow mean reaches its
-# target, less the last one if that brings both corners nearer; then the
-# buffers are sized.
-set reference [clock_tree_reference]
-set tree_targets [dict create slow [expr {[dict get $reference slow] + 0.10}] fast [expr {[dict get $reference fast] + 0.04}]]
-set ::clock_tree_built 1
-read_flow_sdc
-
-set clk_net [[$block findBTerm clk] getNet]
-# The buffers go beside the tree's root buffer, and drive whatever the port drove.
-set root_iterm ""
-foreach iterm [$clk_net getITerms] {
-  puts "cts: clk drives [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
-  if {$root_iterm eq "" && [is_clock_repeater [$iterm getInst]]} {
-    set root_iterm $iterm
-  }
+# towards the reference (pnr_setup.tcl, Clock insertion delay). They are
+# chosen by tree_size.tcl in a session of its own and only put in here. Its
+# measure reads the constraints again and writes timing models, and a
+# session left that way repairs differently, even with no root buffer.
+save_stage 5_cts_tree.odb
+set tree_sizes $pnr_dir/reports/5_cts_tree.txt
+exec env TREE_STAGE=cts TREE_SIZES=$tree_sizes openroad -exit -no_init -no_splash $::flow_dir/tree_size.tcl \
+  >$pnr_dir/logs/5_cts_tree.log 2>@1
+puts [exec grep {^tree:} $pnr_dir/logs/5_cts_tree.log]
+file delete $pnr_dir/5_cts_tree.odb
+set channel [open $tree_sizes]
+set root_cells {}
+foreach line [split [string trim [read $channel]] "\n"] {
+  lappend root_cells [lindex $line 1]
 }
-if {$root_iterm eq ""} {
-  error "cts: no tree root buffer on clk"
+close $channel
+foreach cell [lreverse $root_cells] {
+  add_root_buffer $cell
 }
-lassign [[$root_iterm getInst] getLocation] root_x root_y
-set dbu [$block getDbUnitsPerMicron]
-set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
-set root_count 0
-
-proc add_root_buffer {cell} {
-  global block clk_net root_location root_count
-  set load_pins {}
-  foreach iterm [$clk_net getITerms] {
-    lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  insert_buffer -buffer_cell $cell -load_pins $load_pins -location $root_location \
-    -buffer_name clkbuf_root_$root_count -net_name clknet_root_$root_count
-  incr root_count
-  # The tool makes the name unique, so the buffer is found as the port's one load.
-  set loads [$clk_net getITerms]
-  if {[llength $loads] != 1} {
-    error "cts: clk drives [llength $loads] pins after a root buffer went in"
-  }
-  set inst [[lindex $loads 0] getInst]
-  [[$inst findITerm X] getNet] setSigType CLOCK
-}
-
-proc measure_root {} {
-  estimate_parasitics -placement
-  return [clock_tree_means]
-}
-
-set means [measure_root]
-puts "cts: clock-tree mean [format_means $means] with no root buffer"
-while {[dict get $means slow] < [dict get $tree_targets slow] && [llength [root_buffers]] < 8} {
-  add_root_buffer sg13g2_buf_16
-  set means [measure_root]
-  puts "cts: [llength [root_buffers]] root buffers, clock-tree mean [format_means $means]"
-}
-if {[llength [root_buffers]] > 0} {
-  # The last buffer may overshoot by more than the one before it fell short.
-  set error [tree_error $means $tree_targets]
-  set last [lindex [root_buffers] 0]
-  set last_name [$last getName]
-  remove_buffers $last_name
-  if {[$block findInst $last_name] ne "NULL" || [llength [$clk_net getITerms]] != 1} {
-    error "cts: root buffer $last_name did not come out cleanly"
-  }
-  set fewer [measure_root]
-  if {[tree_error $fewer $tree_targets] < $error} {
-    set means $fewer
-  } else {
-    add_root_buffer sg13g2_buf_16
-    set means [measure_root]
-  }
-  puts "cts: [llength [root_buffers]] root buffers, clock-tree mean [format_means $means]"
-}
-set means [size_root_buffers $tree_targets {estimate_parasitics -placement}]
-puts "cts: [llength [root_buffers]] root buffers, clock-tree mean [format_means $means] (targets [format_means $tree_targets])"
+puts "cts: [llength [root_buffers]] root buffers"
 
 # Timing with the built tree
 # The constraints are read again with the tree built, so that the port

@@ -381,7 +381,7 @@ global_route -start_incremental
 # session of its own). Their nets are routed again below with the other
 # changed cells.
 set tree_sizes $pnr_dir/reports/7_eco_tree.txt
-exec env TREE_SIZES=$tree_sizes openroad -exit -no_init -no_splash $::flow_dir/tree_size.tcl \
+exec env TREE_STAGE=eco TREE_SIZES=$tree_sizes openroad -exit -no_init -no_splash $::flow_dir/tree_size.tcl \
   >$pnr_dir/logs/7_eco_tree.log 2>@1
 puts [exec grep {^tree:} $pnr_dir/logs/7_eco_tree.log]
 set channel [open $tree_sizes]

@@ -76,7 +76,7 @@ $(PNR_DIR)/sums/place: $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC))
 
 $(PNR_DIR)/sums/cts: $(PNR_SDC) pnr-force
-	$(call pnr_sum,flow/cts.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC),$(PNR_OPTIONS) $(CLOCK_TREE_SLOW) $(CLOCK_TREE_FAST))
+	$(call pnr_sum,flow/cts.tcl flow/tree_size.tcl flow/report.tcl $(PNR_SETUP) $(PNR_SDC),$(PNR_OPTIONS) $(CLOCK_TREE_SLOW) $(CLOCK_TREE_FAST))
 
 $(PNR_DIR)/sums/route: $(PNR_SDC) pnr-force
 	$(call pnr_sum,flow/route.tcl $(PNR_SETUP) $(PNR_SDC),$(PNR_OPTIONS))

@@ -288,6 +288,40 @@ proc format_means {means} {
   return [format "%.3f ns slow, %.3f ns fast" [dict get $means slow] [dict get $means fast]]
 }
 
+proc is_clock_repeater {inst} {
+  return [regexp {^sg13g2_(buf_|inv_)} [[$inst getMaster] getName]]
+}
+
+# A buffer between clk and whatever it drives, beside the tree's root buffer
+proc add_root_buffer {cell} {
+  set block [ord::get_db_block]
+  set clk_net [[$block findBTerm clk] getNet]
+  set load_pins {}
+  set root ""
+  foreach iterm [$clk_net getITerms] {
+    lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$root eq "" && [is_clock_repeater [$iterm getInst]]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "no tree root buffer on clk"
+  }
+  lassign [$root getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set name clkbuf_root_[llength [root_buffers]]
+  insert_buffer -buffer_cell $cell -load_pins $load_pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name clknet_root_[llength [root_buffers]]
+  # The tool makes the name unique, so the buffer is found as the port's one load.
+  set loads [$clk_net getITerms]
+  if {[llength $loads] != 1} {
+    error "clk drives [llength $loads] pins after a root buffer went in"
+  }
+  set inst [[lindex $loads 0] getInst]
+  [[$inst findITerm X] getNet] setSigType CLOCK
+}
+
 # The buffers between clk and the tree's root that cts.tcl put in, from the port on
 proc root_buffers {} {
   set buffers {}
