@@ -152,7 +152,7 @@ LOOP_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
 loop-slack:
 	@mkdir -p $(CHECKS_DIR)
-	LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) $(OPENROAD) -exit -no_init -no_splash scripts/loop_slack.tcl \
+	LOOP_DB=$(LOOP_DB) LOOP_SPEF=$(LOOP_SPEF) LOOP_SLACK_MARGIN=$(LOOP_SLACK_MARGIN) $(OPENROAD) -exit -no_init -no_splash scripts/loop_slack.tcl \
 	  | tee $(CHECKS_DIR)/loop_slack.txt | grep -E '^(PASS|FAIL)'; exit $${PIPESTATUS[0]}
 
 own-checks: four-state scan-shift measure-targets formal
@@ -297,11 +297,17 @@ integration-figures: density-trial
 
 # Worst slack by path class on a signed-off level, for example
 # make path-classes CLASS_OUT=build/signoff/kaweah_rbn CLASS_SDC=build/g125/constraints/kaweah_rbn_func.sdc
+# CLASS_CORNER=fast times hold on sign-off's fast extraction, and
+# CLASS_MARGIN makes each class keep that slack.
 CLASS_OUT ?= $(SIGNOFF_OUT)
 CLASS_SDC ?= $(SDC_FUNC)
+CLASS_CORNER ?= slow
+CLASS_SPEF = $(CLASS_OUT)/parasitics/$(if $(filter fast,$(CLASS_CORNER)),fast_1p32V_m40C,slow_1p08V_125C).spef
+CLASS_REPORT ?= $(CHECKS_DIR)/path_classes.txt
 
 path-classes:
-	@mkdir -p $(CHECKS_DIR)
-	CLASS_DB=$(CLASS_OUT)/layout/final.odb CLASS_SPEF=$(CLASS_OUT)/parasitics/slow_1p08V_125C.spef CLASS_SDC=$(CLASS_SDC) \
-	  $(OPENROAD) -exit -no_init -no_splash scripts/path_classes.tcl | grep -v '^\[' | tee $(CHECKS_DIR)/path_classes.txt; \
+	@mkdir -p $(dir $(CLASS_REPORT))
+	CLASS_DB=$(CLASS_OUT)/layout/final.odb CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(CLASS_SDC) \
+	  CLASS_CORNER=$(CLASS_CORNER) CLASS_MARGIN=$(CLASS_MARGIN) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/path_classes.tcl | grep -v '^\[' | tee $(CLASS_REPORT); \
 	  exit $${PIPESTATUS[0]}

@@ -28,7 +28,7 @@ LP_FLOW = CTS_ROOT_BUFFER=$(LP_CTS_ROOT_BUFFER) PRODUCT_SKEW_BUFFERS=$(LP_PRODUC
 LP_ECO_FLOW = LOOP_MARGIN=$(LP_LOOP_MARGIN) SLOW_SLEW=$(LP_SLOW_SLEW)
 
 .PHONY: lp-src lp-synth lp-place lp-cts lp-layout lp-views lp-bench lp-model-test lp-formal
-.PHONY: lp-signoff lp-checks lp-checks-bad lp-path-classes lp-power lp-figures
+.PHONY: lp-signoff lp-checks lp-checks-bad lp-margins lp-path-classes lp-power lp-figures
 
 $(LP_DIR)/design.json: flow/lp.mk $(LP_PATCHES) $(RTL) design.json model/rbn_model.py model/test_rbn_model.py \
     tb/kaweah_rbn_tb.sv tests/cases/gen_cases.py scripts/eco_design.py $(wildcard formal/*)
@@ -105,17 +105,43 @@ lp-checks: $(LP_DIR)/design.json
 	  $(OPENROAD) -exit -no_init -no_splash scripts/measure_targets.tcl
 	CHECK_FLOORPLAN=$(LP_PNR)/1_floorplan.odb CHECK_PLACED=$(LP_DB) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
-	$(MAKE) --no-print-directory loop-slack LOOP_DB=$(LP_SIGNOFF_OUT)/layout/final.odb \
-	  LOOP_SPEF=$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECKS_DIR=build/checks/lp
-	$(MAKE) --no-print-directory lp-path-classes
+	$(MAKE) --no-print-directory lp-margins
 	$(MAKE) --no-print-directory lp-power POWER_OUT=$(LP_SIGNOFF_OUT) CHECKS_DIR=build/checks/lp
 	python3 scripts/check_lef_dropin.py $(BASE_LEF) $(LP_LEF) $(call clock_tree_arcs,$(LP_VIEWS))
 
+# Margins of the level at sign-off (doc/spec.rst, Low-power revision,
+# Margins): setup on every path class, the row-position loop at each macro,
+# and hold at the fast corner in both modes
+LP_SETUP_MARGIN := 0.10
+LP_LOOP_SLACK_MARGIN := 0.30
+LP_HOLD_MARGIN := 0.03
+LP_CHECKS := build/checks/lp
+
+lp-margins:
+	@status=0; \
+	  $(MAKE) --no-print-directory path-classes CLASS_OUT=$(LP_SIGNOFF_OUT) CHECKS_DIR=$(LP_CHECKS) CLASS_MARGIN=$(LP_SETUP_MARGIN) || status=1; \
+	  $(MAKE) --no-print-directory loop-slack LOOP_DB=$(LP_SIGNOFF_OUT)/layout/final.odb CHECKS_DIR=$(LP_CHECKS) \
+	    LOOP_SPEF=$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef LOOP_SLACK_MARGIN=$(LP_LOOP_SLACK_MARGIN) || status=1; \
+	  for mode in func shift; do \
+	    $(MAKE) --no-print-directory path-classes CLASS_OUT=$(LP_SIGNOFF_OUT) CLASS_CORNER=fast CLASS_MARGIN=$(LP_HOLD_MARGIN) \
+	      CLASS_SDC=constraints/kaweah_rbn_$$mode.sdc CLASS_REPORT=$(LP_CHECKS)/hold_$$mode.txt || status=1; \
+	  done; exit $$status
+
 lp-path-classes:
-	$(MAKE) --no-print-directory path-classes CLASS_OUT=$(LP_SIGNOFF_OUT) CHECKS_DIR=build/checks/lp
+	$(MAKE) --no-print-directory path-classes CLASS_OUT=$(LP_SIGNOFF_OUT) CHECKS_DIR=$(LP_CHECKS)
+
+# The margin check on the level's sign-off with the period shortened so that
+# the worst path keeps +0.05 ns
+LP_SHORT_SDC = $(CHECKS_DIR)/bad/lp_short_period.sdc
 
 lp-checks-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
+	slack=$$(awk '$$2 == "setup" {print $$3}' $(LP_CHECKS)/path_classes.txt); \
+	  test -n "$$slack" || { echo "lp-checks-bad: no setup slack in $(LP_CHECKS)/path_classes.txt, make lp-checks first"; exit 1; }; \
+	  period=$$(awk -v slack=$$slack 'BEGIN {printf "%.4f", 8.333 - slack + 0.05}'); \
+	  sed "s/^create_clock -name clk -period 8\.333 /create_clock -name clk -period $$period /" $(SDC_FUNC) >$(LP_SHORT_SDC); \
+	  grep -q "^create_clock -name clk -period $$period " $(LP_SHORT_SDC)
+	$(call must_fail,$(MAKE) --no-print-directory path-classes CLASS_OUT=$(LP_SIGNOFF_OUT) CLASS_SDC=$(LP_SHORT_SDC) CLASS_MARGIN=$(LP_SETUP_MARGIN) CLASS_REPORT=$(CHECKS_DIR)/bad/lp_short_period.txt,lp_setup_margin,FAIL  setup  *0\.0[45][0-9] .*below the margin of 0.10 ns)
 	sed -f tests/cases/lef_moved_pin.sed $(LP_LEF) >$(CHECKS_DIR)/bad/lp_moved_pin.lef
 	$(call must_fail,python3 scripts/check_lef_dropin.py $(BASE_LEF) $(CHECKS_DIR)/bad/lp_moved_pin.lef,lp_lef_moved_pin,FAIL  pin vf_data\[5\])
 	python3 tests/cases/lib_moved_clock.py $(LP_VIEWS)/kaweah_rbn_slow.lib -0.2 >$(CHECKS_DIR)/bad/lp_early_clock.lib

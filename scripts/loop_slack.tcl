@@ -25,6 +25,8 @@ read_sdc $::env(SDC_FUNC)
 read_spef $::env(LOOP_SPEF)
 
 # Each macro's address pins, from column A's and B's z registers
+# LOOP_SLACK_MARGIN raises the slack that a macro's loop must keep above 0.
+set margin [expr {[info exists ::env(LOOP_SLACK_MARGIN)] && $::env(LOOP_SLACK_MARGIN) ne "" ? $::env(LOOP_SLACK_MARGIN) : 0.0}]
 set failed 0
 foreach macro {u_sram_a_even u_sram_a_odd u_sram_b_even u_sram_b_odd} {
   set column [string index $macro 7]
@@ -51,10 +53,10 @@ foreach macro {u_sram_a_even u_sram_a_odd u_sram_b_even u_sram_b_odd} {
   }
   set slack [get_property $path slack]
   set points [get_property $path points]
-  puts [format "%s  loop slack %s: %.3f ns at %s, arrival %.3f ns, %d delay cells" \
-    [expr {$slack >= 0 && $delay_cells == 0 ? "PASS" : "FAIL"}] $macro $slack \
-    [get_full_name [get_property $path endpoint]] [get_property [lindex $points end] arrival] $delay_cells]
-  if {$slack < 0 || $delay_cells > 0} {
+  puts [format "%s  loop slack %s: %.3f ns at %s, arrival %.3f ns, %d delay cells, margin %.2f ns" \
+    [expr {$slack >= $margin && $delay_cells == 0 ? "PASS" : "FAIL"}] $macro $slack \
+    [get_full_name [get_property $path endpoint]] [get_property [lindex $points end] arrival] $delay_cells $margin]
+  if {$slack < $margin || $delay_cells > 0} {
     incr failed
   }
 }

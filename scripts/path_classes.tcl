@@ -1,7 +1,9 @@
-# Worst slack of each path class at the slow corner, on a routed database and its SPEF
+# Worst slack of each path class on a routed database and its SPEF
 #
-# CLASS_DB, CLASS_SPEF and CLASS_SDC name the database, the slow SPEF and the
-# functional SDC; the libraries come from the make environment.
+# CLASS_DB, CLASS_SPEF and CLASS_SDC name the database, the SPEF and the SDC;
+# the libraries come from the make environment. CLASS_CORNER=fast times hold
+# on the fast libraries instead of setup on the slow ones. With CLASS_MARGIN
+# each class must keep that slack, and the script fails when one does not.
 
 foreach name {CLASS_DB CLASS_SPEF CLASS_SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -9,13 +11,22 @@ foreach name {CLASS_DB CLASS_SPEF CLASS_SDC} {
     exit 1
   }
 }
+set corner [expr {[info exists ::env(CLASS_CORNER)] && $::env(CLASS_CORNER) ne "" ? $::env(CLASS_CORNER) : "slow"}]
+if {$corner ni {slow fast}} {
+  puts "FAIL  path classes: corner $corner"
+  exit 1
+}
+set margin [expr {[info exists ::env(CLASS_MARGIN)] ? $::env(CLASS_MARGIN) : ""}]
+set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
+set failed 0
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
-foreach lib [concat $::env(CELL_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
+set corner_name [string toupper $corner]
+foreach lib [concat $::env(CELL_LIB_$corner_name) $::env(SRAM_LIBS_$corner_name)] {
   read_liberty $lib
 }
 read_db $::env(CLASS_DB)
@@ -26,15 +37,36 @@ read_spef $::env(CLASS_SPEF)
 puts [format "period %.3f ns" [get_property [get_clocks clk] period]]
 
 proc worst {label args} {
-  set paths [find_timing_paths -path_delay max {*}$args]
+  global margin path_delay failed
+  set paths [find_timing_paths -path_delay $path_delay {*}$args]
   if {[llength $paths] == 0} {
     puts "FAIL  $label: no timed path"
+    incr failed
     return
   }
   set path [lindex $paths 0]
-  puts [format "%-34s %7.3f  %s -> %s" $label [get_property $path slack] \
+  set slack [get_property $path slack]
+  set line [format "%-34s %7.3f  %s -> %s" $label $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {$margin eq ""} {
+    puts $line
+  } elseif {$slack >= $margin} {
+    puts "PASS  $line"
+  } else {
+    puts [format "FAIL  %s, below the margin of %.2f ns" $line $margin]
+    incr failed
+  }
 }
+
+# Hold at the fast corner
+if {$corner eq "fast"} {
+  worst "hold"
+  worst "hold into the macros" -to [get_pins "u_view_buffer.u_sram_*.u_macro/A_* u_ring.u_sram_*.u_macro/A_*"]
+  exit [expr {$failed > 0}]
+}
+
+# Every path
+worst "setup"
 
 # Ports
 worst "inputs" -from [all_inputs]
@@ -75,3 +107,4 @@ foreach path [lrange $paths 0 14] {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 report_tns
+exit [expr {$failed > 0}]
