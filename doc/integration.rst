@@ -21,8 +21,8 @@ level unless they name another.
 Unless the text names another source, every figure below comes from
 ``make views integration-figures``, which writes its tables to
 ``build/pnr/views`` (``pins.txt``, ``clock.txt``, ``port_timing.txt``,
-``chains.txt`` and ``density.txt``). The figures are from run route-18
-(release 1.6), made from the ECO level's final database
+``chains.txt`` and ``density.txt``). The figures are from run route-19
+(release 1.7), made from the ECO level's final database
 (``build/eco1/pnr/7_eco.odb``). The hand-off GDS is
 ``build/eco1/pnr/8_final.gds``, streamed from that database, without fill
 (see GDS and fill). The pin and supply tables are the base's, while the
@@ -110,14 +110,14 @@ must cross every one of the 50 straps, with TopVia2 cuts wherever a TopMetal2
 strap of a rail crosses a TopMetal1 strap of the same rail. Sign-off computes
 the block's static IR drop with the supply applied at all 25 TopMetal1 pins of
 each rail, at the typical corner with the power of the sustained workload.
-Run route-18 gave these drops:
+Run route-19 gave these drops:
 
 =====================  ==========  ========  ========
 Level                  Power (mW)  VDD (mV)  VSS (mV)
 =====================  ==========  ========  ========
 ``kaweah_rbn_eco1``    30.53       1.13      1.22
 ``kaweah_rbn_125mhz``  31.86       0.95      0.97
-``kaweah_rbn_lp``      24.95       1.25      0.96
+``kaweah_rbn_lp``      24.95       1.24      0.96
 =====================  ==========  ========  ========
 
 The figures hold only when the chip feeds every strap. The chip's own drop
@@ -167,7 +167,7 @@ All times are in ns. The ``clk`` pin presents 30 fF at the slow corner and
 27 fF at the fast corner (the models' pin capacitance): the wire from the
 west edge to the tree's first buffer, a root buffer in the core, and that
 buffer's input. The grade's pin presents 29 and 24 fF. The low-power level,
-which has no root buffer, presents 171 and 141 fF, most of it the wire to
+which has no root buffer, presents 170 and 140 fF, most of it the wire to
 the tree's first buffers.
 
 Insertion delay of the levels
@@ -187,7 +187,7 @@ run it on the ECO level, the grade and the low-power level, and ``make
 eco1-checks-bad``, ``g125-checks-bad`` and ``lp-checks-bad`` see it fail on
 a copy of each level's model with its arcs moved. Each tree is brought to
 the reference by buffers between ``clk`` and the tree's root, which the ECO
-stage sizes on the extraction of the routed wires. In run route-18 the
+stage sizes on the extraction of the routed wires. In run route-19 the
 check gave these figures (ns):
 
 =====================  =========  =========  ===========  ===========  ================  ======
@@ -195,7 +195,7 @@ Models                 Slow mean  Fast mean  Slow spread  Fast spread  Mean agai
 =====================  =========  =========  ===========  ===========  ================  ======
 ``kaweah_rbn_eco1``    1.859      0.791      0.446        0.214        -0.021 / -0.012   pass
 ``kaweah_rbn_125mhz``  1.848      0.789      0.493        0.216        -0.032 / -0.015   pass
-``kaweah_rbn_lp``      1.878      0.811      0.432        0.188        -0.002 / +0.007   pass
+``kaweah_rbn_lp``      1.876      0.811      0.433        0.187        -0.004 / +0.007   pass
 Reference              1.880      0.804      0.542        0.234
 =====================  =========  =========  ===========  ===========  ================  ======
 
@@ -384,7 +384,7 @@ GDS and fill
 
 The hand-off GDS ``kaweah_rbn.gds`` is a byte-for-byte copy of
 ``build/eco1/pnr/8_final.gds``, the ECO level's GDS that passed the kit's
-DRC (without the density rules) and LVS at sign-off in run route-18. It
+DRC (without the density rules) and LVS at sign-off in run route-19. It
 holds no fill on any layer. ``make check-views`` compares the SHA-256 sums of
 the two files and fails when they differ, so a stale or edited copy cannot be
 handed off in place of the file that sign-off reads (``files.gds`` in
@@ -395,11 +395,10 @@ GDS it judged, in the record run and, under ``make release``, in the
 ``--release`` run as well, and it lists the sums of every hand-off view in
 ``build/manifest.txt``. A GDS rebuilt after sign-off and copied again
 therefore fails it. ``make manifest-bad`` gives it the ECO level's views with
-the base's GDS, which it must fail. In run route-18 ``make manifest-bad``
-passed, and ``make manifest`` failed on the base alone, whose sign-off
-verdict is FAIL (one antenna net; the base is not handed off)::
+the base's GDS, which it must fail. In run route-19 ``make manifest-bad``
+failed as it must, and ``make manifest`` passed::
 
-   FAIL  kaweah_rbn: report build/signoff/kaweah_rbn/report.json has verdict FAIL
+   PASS  manifest: 4 levels, each handed-off GDS is the judged one (build/manifest.txt)
 
 It held the GDS of each of the three handed-off levels to the sum that
 sign-off recorded, and wrote the sums of their views to
@@ -421,14 +420,14 @@ procedures into ``build/pnr/views/trial/kaweah_rbn_trial_fill.gds`` and
 measures it with ``scripts/gds_density.py`` into ``density.txt``. The trial
 fills the die less a 3 um margin, puts no Activ, GatPoly or Metal1 to Metal4
 fill over the SRAM macros (which carry their own density), and draws nothing
-on TopMetal2. On route-18's GDS the fill and the measurement took 21 minutes
+on TopMetal2. On route-19's GDS the fill and the measurement took 16 minutes
 beside other runs, the fill on one thread. The filled GDS is not a view and
 has not been through DRC.
 
 The table gives each layer's density over the block's die, as drawn and
 after the trial fill, and the lowest and highest density after the trial
 fill in 800 um windows stepped by 400 um and cut at the die edge. The
-figures are from run route-18. The limits are those of the SG13G2 Layout
+figures are from run route-19. The limits are those of the SG13G2 Layout
 Rules (sections 5.6, 5.9, 5.16 to 5.18 and 5.22), which give no window limit
 for GatPoly or TopMetal1.
 
@@ -507,7 +506,7 @@ the same port budgets in ns.
 The grade's tree comes from the same script as the ECO level's, and its
 insertion delay is held to the same reference (Insertion delay of the
 levels). The figures below come from ``make g125-figures`` on the
-signed-off grade of run route-18.
+signed-off grade of run route-19.
 
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
@@ -574,7 +573,7 @@ fast    0.114        0.070       0.081          0.112
 
 With the 3.3 ns input budget and the 3.8 ns output budget at 8.0 ns, the
 worst input has 1.60 ns of setup slack and the worst output, a north status
-pin, 1.14 ns (``make path-classes`` on the grade in run route-18). Its chains come from its
+pin, 1.14 ns (``make path-classes`` on the grade in run route-19). Its chains come from its
 own placement (``build/g125/pnr/scan_chains.txt``) and have the same lengths
 as the ECO level's.
 
@@ -597,21 +596,21 @@ The level's tree comes from the base's script with its own settings (drive
 skew buffers in front of the wedge's products; ``flow/lp.mk``), and its
 insertion delay is held to the same reference as the other levels'
 (Insertion delay of the levels).
-The figures below come from ``make lp-figures`` on run route-18's database.
+The figures below come from ``make lp-figures`` on run route-19's database.
 
 ========================  ======  =====  ========  ======  =====  =====
 Registers                 Corner  Count  Earliest  Latest  Mean   Skew
 ========================  ======  =====  ========  ======  =====  =====
-All registers and macros  slow    3118   1.582     2.191   1.844  0.385
-West input registers      slow    71     1.708     2.093   1.954  0.163
-East output registers     slow    72     1.600     2.133   1.916  0.310
-North output registers    slow    15     1.823     2.091   1.945  0.044
-Model's clock tree arcs   slow           1.664     2.096
-All registers and macros  fast    3118   0.682     0.943   0.792  0.155
-West input registers      fast    71     0.729     0.892   0.834  0.061
-East output registers     fast    72     0.697     0.916   0.820  0.116
-North output registers    fast    15     0.777     0.892   0.831  0.014
-Model's clock tree arcs   fast           0.718     0.906
+All registers and macros  slow    3118   1.578     2.190   1.843  0.388
+West input registers      slow    71     1.704     2.087   1.952  0.162
+East output registers     slow    72     1.597     2.134   1.914  0.314
+North output registers    slow    15     1.823     2.086   1.945  0.039
+Model's clock tree arcs   slow           1.661     2.094
+All registers and macros  fast    3118   0.682     0.942   0.791  0.155
+West input registers      fast    71     0.728     0.893   0.834  0.062
+East output registers     fast    72     0.696     0.915   0.820  0.118
+North output registers    fast    15     0.777     0.890   0.830  0.012
+Model's clock tree arcs   fast           0.718     0.905
 ========================  ======  =====  ========  ======  =====  =====
 
 The level's port timing at the ``clk`` pin, worst port of each interface
@@ -620,35 +619,35 @@ The level's port timing at the ``clk`` pin, worst port of each interface
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 Ports              Corner  Setup model  Setup block  Setup derated  Hold model  Hold block  Hold derated
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
-``vf_data[63:0]``  slow    -0.225       -0.225       -0.066         0.903       0.903       1.045
-``vf_data[63:0]``  fast    -0.179       -0.179       -0.113         0.399       0.399       0.459
-``vf_valid``       slow    -0.193       -0.193       -0.026         1.185       1.185       1.307
-``vf_valid``       fast    -0.142       -0.142       -0.073         0.551       0.551       0.602
-``vf_tag``         slow    0.194        0.194        0.380          0.746       0.746       0.890
-``vf_tag``         fast    0.034        0.034        0.112          0.349       0.349       0.410
-``rst_n``          slow    0.423        0.423        0.621          0.845       0.845       0.989
-``rst_n``          fast    0.120        0.120        0.202          0.382       0.382       0.442
-``scan_en``        slow    2.714        2.714        3.009          0.533       0.532       0.685
-``scan_en``        fast    0.897        0.897        1.010          0.359       0.359       0.419
-``scan_in[7:0]``   slow    -0.556       -0.555       -0.421         0.989       0.989       1.125
-``scan_in[7:0]``   fast    -0.269       -0.269       -0.213         0.447       0.447       0.505
+``vf_data[63:0]``  slow    -0.204       -0.204       -0.044         0.897       0.897       1.039
+``vf_data[63:0]``  fast    -0.173       -0.173       -0.107         0.396       0.396       0.456
+``vf_valid``       slow    -0.170       -0.170       -0.013         1.154       1.154       1.278
+``vf_valid``       fast    -0.155       -0.155       -0.086         0.542       0.542       0.593
+``vf_tag``         slow    0.154        0.154        0.339          0.716       0.716       0.861
+``vf_tag``         fast    0.022        0.022        0.099          0.340       0.340       0.402
+``rst_n``          slow    0.446        0.446        0.634          0.839       0.839       0.982
+``rst_n``          fast    0.107        0.107        0.189          0.379       0.380       0.440
+``scan_en``        slow    2.707        2.707        3.000          0.526       0.526       0.679
+``scan_en``        fast    0.900        0.900        1.011          0.357       0.357       0.417
+``scan_in[7:0]``   slow    -0.546       -0.546       -0.411         0.989       0.990       1.126
+``scan_in[7:0]``   fast    -0.266       -0.266       -0.209         0.446       0.446       0.504
 =================  ======  ===========  ===========  =============  ==========  ==========  ============
 
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 Ports                   Corner  Load  Model max  Model min  Block max  Block min  Derated max  Derated min
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
-``bp_sample[63:0]``     slow    40    2.649      2.472      2.613      2.388      2.744        2.269
-``bp_sample[63:0]``     fast    40    1.120      1.055      1.103      1.012      1.158        0.961
-``bp_valid``            slow    40    2.586      2.543      2.546      2.476      2.673        2.352
-``bp_valid``            fast    40    1.091      1.074      1.073      1.038      1.127        0.986
-``bp_first``            slow    40    2.583      2.540      2.549      2.475      2.676        2.351
-``bp_first``            fast    40    1.093      1.075      1.076      1.039      1.130        0.987
-``scan_out[7:0]``       slow    10    3.737      2.412      3.734      2.358      3.921        2.241
-``scan_out[7:0]``       fast    10    1.463      1.036      1.461      1.003      1.534        0.953
-``st_error[5:0]``       slow    10    3.807      3.295      3.794      3.248      3.984        3.085
-``st_error[5:0]``       fast    10    1.496      1.319      1.491      1.291      1.565        1.227
-``st_ring_count[8:0]``  slow    10    4.368      3.372      4.354      3.311      4.572        3.145
-``st_ring_count[8:0]``  fast    10    1.693      1.364      1.688      1.330      1.772        1.263
+``bp_sample[63:0]``     slow    40    2.649      2.470      2.613      2.387      2.744        2.267
+``bp_sample[63:0]``     fast    40    1.119      1.054      1.102      1.010      1.157        0.960
+``bp_valid``            slow    40    2.573      2.532      2.533      2.464      2.660        2.341
+``bp_valid``            fast    40    1.087      1.070      1.069      1.034      1.122        0.982
+``bp_first``            slow    40    2.582      2.539      2.548      2.474      2.676        2.350
+``bp_first``            fast    40    1.092      1.075      1.076      1.038      1.130        0.987
+``scan_out[7:0]``       slow    10    3.513      2.410      3.511      2.357      3.687        2.239
+``scan_out[7:0]``       fast    10    1.396      1.035      1.394      1.002      1.463        0.952
+``st_error[5:0]``       slow    10    3.818      3.288      3.804      3.241      3.995        3.079
+``st_error[5:0]``       fast    10    1.500      1.316      1.494      1.289      1.569        1.224
+``st_ring_count[8:0]``  slow    10    4.379      3.388      4.365      3.326      4.583        3.160
+``st_ring_count[8:0]``  fast    10    1.696      1.369      1.691      1.335      1.775        1.268
 ======================  ======  ====  =========  =========  =========  =========  ===========  ===========
 
 The derated block lies beyond the level's models by these margins (ns,
@@ -657,8 +656,8 @@ worst interface):
 ======  ===========  ==========  =============  ===============
 Corner  Input setup  Input hold  Output latest  Output earliest
 ======  ===========  ==========  =============  ===============
-slow    0.295        0.152       0.204          0.227
-fast    0.113        0.061       0.079          0.100
+slow    0.292        0.153       0.205          0.227
+fast    0.110        0.061       0.079          0.101
 ======  ===========  ==========  =============  ===============
 
 The chains are stitched by the level's own placement
@@ -681,7 +680,7 @@ final database.
 ``build/pnr/base_views/kaweah_rbn.lef``, and ``make eco1-checks`` compares
 the ECO level's LEF with it using ``scripts/check_lef_dropin.py``, and the
 level's models' insertion delay with the reference (Insertion delay of the
-levels). In run route-18 that check passed with the same size and
+levels). In run route-19 that check passed with the same size and
 obstruction layers and all 168 pins with the base's direction, use and
 shapes. The base's abstract is
 not handed off.
@@ -742,11 +741,11 @@ timing of the block's own netlist and SPEF. ``kaweah_rbn.abstract.lef`` and
 ``kaweah_rbn.ports.txt`` are intermediate files of the LEF and are not
 handed off.
 
-In run route-18, ``make views`` ran from the ECO level's database beside its
+In run route-19, ``make views`` ran from the ECO level's database beside its
 sign-off. Every check of ``make check-views`` passed, the GDS check with this
 line::
 
-   pass  signed-off GDS: sha256 ec80723ed82b0de2a38421ac82c081895d396157c9359c1ea16f6216a72e0631, the same as build/eco1/pnr/8_final.gds
+   pass  signed-off GDS: sha256 4955a2c3a67bfb59cfa491b6b073f1e6e47e7700b1b050ebc875fd7cc02ba6e9, the same as build/eco1/pnr/8_final.gds
 
 The sum is that of the GDS that the ECO level's sign-off judged in the same
 run, as its report records it and ``make manifest`` held it.
@@ -754,7 +753,7 @@ run, as its report records it and ``make manifest`` held it.
 ``make check-views-bad`` on the same views saw each check fail on its fault,
 with these lines among others (the sums are shortened here)::
 
-   FAIL  signed-off GDS: sha256 29c062f3... of build/checks/bad/extra_shape.gds differs from ec80723e... of build/eco1/pnr/8_final.gds
+   FAIL  signed-off GDS: sha256 31663bfc... of build/checks/bad/extra_shape.gds differs from 4955a2c3... of build/eco1/pnr/8_final.gds
    FAIL  no TopMetal2: 1 shapes on layer 134, first 134/0 in kaweah_rbn at (100,20;105,1190)
    FAIL  lef gate area: vf_data[0]
    FAIL  spef slow capacitance unit: *C_UNIT 1 PF, 1.12 PF wanted

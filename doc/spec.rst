@@ -1400,16 +1400,18 @@ Margins
 
 The level must leave at sign-off at least +0.10 ns of setup slack on every
 path class, +0.30 ns on the row-position loop at each macro and +0.03 ns of
-hold at the fast corner. A figure below one of these is listed as a miss in
-the run record.
+hold at the fast corner. ``make lp-checks`` holds all three on sign-off's
+database and extraction (``make lp-margins``: every path and each named
+class at the slow corner, the loop at each macro, and hold at the fast
+corner in both modes), and fails on a figure below one of them. A figure
+below one of these is listed as a miss in the run record.
 
-In run route-15, which made release 1.5 with ECO 2 in the level's RTL
-(runs/route-15.rst), the level gave 24.95 mW (internal 17.15, switching
-7.80, leakage 0.01 mW; clock network 6.92, sequential 8.64, combinational
-6.34, macros 3.05 mW), setup +0.141 ns on the ring's ``RING_B`` sums
-(``u_ingress.in_data[41]`` to ``u_ring.offset_end[24]``) with every other
-path class at +0.28 ns or more, hold +0.039 ns at the fast corner, and loop
-slack +0.502, +0.554, +0.662 and +0.591 ns at ``u_sram_a_even``, ``a_odd``,
-``b_even`` and ``b_odd``. Every margin is met. The loop step sized nothing
-in that run, since every macro already had +0.32 ns on the ECO's
-extraction.
+In run route-19, which made release 1.7 (runs/route-19.rst), the level gave
+24.95 mW (internal 17.15, switching 7.80, leakage 0.01 mW; clock network
+6.92, sequential 8.64, combinational 6.34, macros 3.05 mW), setup +0.141 ns
+on the ring's ``RING_B`` sums (``u_ingress.in_data[41]`` to
+``u_ring.offset_end[24]``) with every other path class at +0.28 ns or more,
+hold +0.039 ns at the fast corner, and loop slack +0.502, +0.554, +0.662
+and +0.591 ns at ``u_sram_a_even``, ``a_odd``, ``b_even`` and ``b_odd``.
+Every margin is met. The loop step sized nothing in that run, since every
+macro already had +0.32 ns on the ECO's extraction.

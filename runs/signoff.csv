@@ -1,19 +1,19 @@
 name,figure,value
 kaweah_rbn,bench_latency_cycles,16
 kaweah_rbn,bench_view_cycles,4096
-kaweah_rbn,cell_area_um2,562560
+kaweah_rbn,cell_area_um2,562571
 kaweah_rbn,core_area_um2,2.21141e+06
 kaweah_rbn,die_area_um2,2.3559e+06
 kaweah_rbn,excepted_endpoints,0
 kaweah_rbn,exceptions,1
-kaweah_rbn,hold_slack_ns,0.035954
+kaweah_rbn,hold_slack_ns,0.035966
 kaweah_rbn,latency_spread_cycles,0
 kaweah_rbn,period_ns,8.333
-kaweah_rbn,power_mw,29.7111
-kaweah_rbn,setup_slack_ns,0.200697
+kaweah_rbn,power_mw,29.7118
+kaweah_rbn,setup_slack_ns,0.211389
 kaweah_rbn,synth_cells,28296
 kaweah_rbn,timed_endpoints,16499
-kaweah_rbn,wire_length_um,2.0884e+06
+kaweah_rbn,wire_length_um,2.08842e+06
 kaweah_rbn_125mhz,bench_latency_cycles,16
 kaweah_rbn_125mhz,bench_view_cycles,4096
 kaweah_rbn_125mhz,cell_area_um2,575341
@@ -46,16 +46,16 @@ kaweah_rbn_eco1,timed_endpoints,16509
 kaweah_rbn_eco1,wire_length_um,2.11981e+06
 kaweah_rbn_lp,bench_latency_cycles,16
 kaweah_rbn_lp,bench_view_cycles,4096
-kaweah_rbn_lp,cell_area_um2,565031
+kaweah_rbn_lp,cell_area_um2,565060
 kaweah_rbn_lp,core_area_um2,2.21141e+06
 kaweah_rbn_lp,die_area_um2,2.3559e+06
 kaweah_rbn_lp,excepted_endpoints,0
 kaweah_rbn_lp,exceptions,1
-kaweah_rbn_lp,hold_slack_ns,0.039339
+kaweah_rbn_lp,hold_slack_ns,0.038838
 kaweah_rbn_lp,latency_spread_cycles,0
 kaweah_rbn_lp,period_ns,8.333
-kaweah_rbn_lp,power_mw,24.9528
-kaweah_rbn_lp,setup_slack_ns,0.064675
+kaweah_rbn_lp,power_mw,24.9548
+kaweah_rbn_lp,setup_slack_ns,0.140604
 kaweah_rbn_lp,synth_cells,28462
 kaweah_rbn_lp,timed_endpoints,16569
-kaweah_rbn_lp,wire_length_um,2.12222e+06
+kaweah_rbn_lp,wire_length_um,2.1223e+06

@@ -9,22 +9,23 @@ tilted planes with four lanes, so that the backprojector on its east edge gets
 8,192 plane samples per view. A ring of per-view plane parameters in two
 256x64 SRAMs is refilled by packets in the input stream.
 
-![Final layout of the ECO level, run route-18](runs/route-18.png)
+![Final layout of the ECO level, runs route-18 and route-19](runs/route-18.png)
 
-The picture is the final database of the ECO level in run route-18: the four
+The picture is the final database of the ECO level in run route-19, which
+draws the same picture as route-18's, byte for byte: the four
 view-buffer macros around the central channel, the ring macros at the north
 and south edges with their words in the 80 um street between the columns,
 the input logic on the west and the lanes on the east. The 27 spare-cell
 clusters are too small to see at this scale (doc/spec.rst, Spare cells).
 
-![Final layout of the 125 MHz grade, run route-18](runs/route-18-g125.png)
+![Final layout of the 125 MHz grade, runs route-18 and route-19](runs/route-18-g125.png)
 
-The 125 MHz grade in run route-18: the same outline, macros and straps, with
+The 125 MHz grade in runs route-18 and route-19 (the same picture): the same outline, macros and straps, with
 the logic placed and routed at 8.0 ns.
 
-![Final layout of the low-power level, run route-18](runs/route-18-lp.png)
+![Final layout of the low-power level, run route-19](runs/route-19-lp.png)
 
-The low-power level in run route-18, on the same outline, macros and
+The low-power level in run route-19, on the same outline, macros and
 straps.
 
 ## Levels and releases
@@ -54,46 +55,46 @@ Engineering change 2).
 | 1.4 | `b5f5430` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz, `kaweah_rbn_lp` at 120 MHz and 25.26 mW | route-14 (runs/route-14.rst, runs/release-1.4.rst) |
 | 1.5 | `4940b9b` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz, `kaweah_rbn_lp` at 120 MHz and 24.95 mW, each with ECO 2 | route-15 (runs/route-15.rst, runs/release-1.5.rst) |
 | 1.6 | `0027cd0` | the same three levels, each with its clock insertion delay at release 1.4's | route-18 (runs/route-18.rst, runs/release-1.6.rst) |
+| 1.7 | @REL17@ | the same three levels, from one rebuild that signs off all four | route-19 (runs/route-19.rst, runs/release-1.7.rst) |
 
-Release 1.6 brings the clock insertion delay of every handed-off level back
-to the tree that the chip was balanced to, release 1.4's (doc/spec.rst,
-Insertion delay): the mean of each level's four clock-tree arcs within
-0.1 ns of 1.880 ns at the slow corner and within 0.05 ns of 0.804 ns at the
-fast corner. The clock stage builds the tree with 200 um between buffers
-(100 um at the low-power level) and puts buffers between `clk` and the
-tree's root, and the ECO stage sizes them on the extraction of the routed
-wires (`flow/cts.tcl`, `flow/tree_size.tcl`, `flow/eco.tcl`). All four
-levels are new layouts; the ECO level, the grade and the low-power level
-are laid out from their own netlists on the base's outline, pins and macro
-places, and carry ECO 2, which release 1.5 took in. Release 1.4 added the
-low-power level, release 1.3 the 125 MHz grade, and release 1.2 the spare
-cells and ECO 1, which releases 1.2 to 1.4 took as a metal-only change on the
-base's spares (`flow/eco1.tcl`, which runs at commit `3e39757`).
+In release 1.7 one rebuild signs off all four levels and passes every own
+check. Its flow stops a routing stage that would save an antenna
+violation, after up to four rounds of repair, and it chooses the clock
+tree's root buffers in an OpenROAD session of its own, so the clock stage
+repairs in a session that never measured the tree. It also runs no layout
+stage in two processes. The low-power level has release 1.5's cells and
+places again, and `make lp-checks` holds its margins. Release 1.6 brought the
+clock insertion delay of every handed-off level back to the tree that the
+chip was balanced to, release 1.4's (doc/spec.rst, Insertion delay): the
+mean of each level's four clock-tree arcs within 0.1 ns of 1.880 ns at the
+slow corner and within 0.05 ns of 0.804 ns at the fast corner. The clock
+stage builds the tree with 200 um between buffers (100 um at the low-power
+level) and puts buffers between `clk` and the tree's root, and the ECO stage
+sizes them on the extraction of the routed wires (`flow/cts.tcl`,
+`flow/tree_size.tcl`, `flow/eco.tcl`). The ECO level, the grade and the
+low-power level are laid out from their own netlists on the base's outline,
+pins and macro places, and carry ECO 2, which release 1.5 took in. Release
+1.4 added the low-power level, release 1.3 the 125 MHz grade, and release
+1.2 the spare cells and ECO 1, which releases 1.2 to 1.4 took as a
+metal-only change on the base's spares (`flow/eco1.tcl`, which runs at
+commit `3e39757`).
 
 ## Targets and results
 
-Release 1.6 rests on run route-18 (runs/route-18.rst): `make signoff` of
-`aedd2aa` in a fresh clone with an empty `build/`, in one pass, each layout
-at four threads and each sign-off run at four jobs (08:30 to 10:46 UTC on
-2026-12-27). It gave `SIGNOFF PASS` on
-`kaweah_rbn_eco1` (29 checks, the frozen check against the base's final
-database among them), `kaweah_rbn_125mhz` and `kaweah_rbn_lp` (28 each,
-the low-power level at 24.95 mW against the 27.4 mW goal), and `SIGNOFF
-FAIL` on the base `kaweah_rbn`, whose antenna check finds one net at a
-ratio of 212.12 against 200 (Open items; `kaweah_rbn:antenna` in
-`signoff/pending`). The base is not handed off; release 1.6 is not signed
-off in full. One thing was done by hand during the run: the ECO level's
-sign-off run was held for seven minutes until the base's final database,
-which its frozen check reads, had been written; `e7a8d51` makes that a make
-prerequisite. Every own check passed but the manifest, which
-fails because the base's report has the verdict FAIL; it holds each of the
-three handed-off levels' GDS to the one that sign-off judged
-(runs/manifest-1.6.txt). The insertion checks passed at all three levels,
-and each of the 34 bad cases failed as it must, among them a moved model of
-each level. `make release` in the same clone (started beside the own checks,
-10:30 to 10:47) gave `SIGNOFF PASS` with `--release` on the ECO level (30
-checks), the grade and the low-power level (29 each), and `SIGNOFF FAIL` on
-the base (runs/release-1.6.rst).
+Release 1.7 rests on run route-19 (runs/route-19.rst): `make signoff` of
+`858e358` in a fresh clone with an empty `build/`, in one pass with nothing
+done by hand, each layout at four threads and each sign-off run at four
+jobs (11:44 to 13:45 UTC on 2026-12-27), exit 0. It gave `SIGNOFF PASS` on
+all four levels: the base `kaweah_rbn` (28 checks), `kaweah_rbn_eco1` (29,
+the frozen check against the base's final database among them),
+`kaweah_rbn_125mhz` and `kaweah_rbn_lp` (28 each, the low-power level at
+24.95 mW against the 27.4 mW goal). Every own check passed at all four
+levels, the insertion checks of the three handed-off levels, the
+low-power level's margins and the manifest among them, and each of the 37
+bad cases failed as it must. `make release` in the same clone, after the
+own checks, gave `SIGNOFF PASS` with `--release` on all four levels
+(runs/release-1.7.rst), and the manifest (runs/manifest-1.7.txt) holds
+each handed-off GDS to the one that sign-off judged.
 
 The clock insertion delay of the three handed-off levels lies within the
 specification's tolerance of release 1.4's tree at both corners (mean of
@@ -104,10 +105,10 @@ the models' four clock-tree arcs, ns; `make eco1-checks`, `g125-checks`,
 |---|---|---|---|---|---|
 | `kaweah_rbn_eco1` | 1.859 | 0.791 | 0.446 | 0.214 | -0.021 / -0.012, pass |
 | `kaweah_rbn_125mhz` | 1.848 | 0.789 | 0.493 | 0.216 | -0.032 / -0.015, pass |
-| `kaweah_rbn_lp` | 1.878 | 0.811 | 0.432 | 0.188 | -0.002 / +0.007, pass |
+| `kaweah_rbn_lp` | 1.876 | 0.811 | 0.433 | 0.187 | -0.004 / +0.007, pass |
 | Reference, release 1.4's tree | 1.880 | 0.804 | 0.542 | 0.234 | tolerance 0.1 / 0.05 |
 
-Route-16 and route-17, the two runs before it, missed: route-16 aimed the
+Release 1.6 took three runs. Route-16 and route-17, the two before route-18, missed: route-16 aimed the
 root buffers with route-15's offset from the clock stage's estimate to the
 routed tree, which moved with the tree (the base and the ECO level 0.127
 and 0.108 ns late), and in route-17 the low-power level's tree at 200 um
@@ -116,33 +117,45 @@ runs/route-17.rst).
 
 | Target (specification) | Limit | Base (`kaweah_rbn`) | ECO level (`kaweah_rbn_eco1`) | 125 MHz grade (`kaweah_rbn_125mhz`) | Low-power level (`kaweah_rbn_lp`) |
 |---|---|---|---|---|---|
-| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.201 ns, `u_wedge.row_start` to `chan_product_1[1]`, every endpoint met in both modes | +0.210 ns, `g_lane[0].u_lane.frac_1[1]` to `low_h[13]`, every endpoint met in both modes | +0.165 ns, `u_wedge.row_start` to `chan_product_1[17]`, every endpoint met in both modes | +0.065 ns, `u_ingress.in_data[47]` to `u_ring.offset_end[24]`, every endpoint met in both modes |
-| Row-position loop, one cycle, no exception | slack >= 0 | +0.416 to +0.640 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.371, +0.775, +0.548 and +0.913 ns (`a_even`, `a_odd`, `b_even`, `b_odd`) | +0.174, +0.600, +0.433 and +0.471 ns | +0.440, +0.539, +0.650 and +0.610 ns, above the level's +0.30 ns margin at every macro |
-| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.036 ns (fast corner), met in both modes at every corner | +0.032 ns | +0.030 ns | +0.039 ns |
+| Setup, `clk` at the slow corner 1.08 V 125 C | 8.333 ns (grade: 8.0 ns), 250 ps uncertainty, 5% derate, slack >= 0 | +0.211 ns, `u_wedge.row_start` to `chan_product_1[1]`, every endpoint met in both modes | +0.210 ns, `g_lane[0].u_lane.frac_1[1]` to `low_h[13]`, every endpoint met in both modes | +0.165 ns, `u_wedge.row_start` to `chan_product_1[17]`, every endpoint met in both modes | +0.141 ns, `u_ingress.in_data[41]` to `u_ring.offset_end[24]`, every endpoint met in both modes, above the level's +0.10 ns margin on every path class (`make lp-margins`) |
+| Row-position loop, one cycle, no exception | slack >= 0 | +0.421 to +0.629 ns at the four macros with the 5% derate, no delay cell (`make loop-slack`) | +0.371, +0.775, +0.548 and +0.913 ns (`a_even`, `a_odd`, `b_even`, `b_odd`) | +0.174, +0.600, +0.433 and +0.471 ns | +0.502, +0.554, +0.662 and +0.591 ns, above the level's +0.30 ns margin at every macro |
+| Hold, every corner, 50 ps uncertainty | slack >= 0 | +0.036 ns (fast corner), met in both modes at every corner | +0.032 ns | +0.030 ns | +0.039 ns, above the level's +0.03 ns margin in both modes |
 | Shift mode, 40 ns | slack >= 0 | met | met | met | met |
 | Slew, capacitance, fanout | Liberty's limits, fanout 8 | met at every corner in both modes | met | met | met |
 | Clock slew at typical | 150 ps | 122 ps, at a spare flop | 122 ps | 116 ps | 113 ps |
-| Clock skew over all registers, slow | (reported) | 0.252 ns, port skew 0.139 ns | 0.330 ns, port skew 0.205 ns | 0.394 ns, port skew 0.216 ns | 0.385 ns, port skew 0.223 ns |
-| Clock insertion delay, mean of the models' four arcs | within 0.1 ns (slow) and 0.05 ns (fast) of release 1.4's 1.880 and 0.804 ns | 1.897 and 0.793 ns by the ECO stage's measure; no models of its own | 1.859 and 0.791 ns (`make eco1-checks`) | 1.848 and 0.789 ns | 1.878 and 0.811 ns |
+| Clock skew over all registers, slow | (reported) | 0.252 ns, port skew 0.138 ns | 0.330 ns, port skew 0.205 ns | 0.394 ns, port skew 0.216 ns | 0.388 ns, port skew 0.223 ns |
+| Clock insertion delay, mean of the models' four arcs | within 0.1 ns (slow) and 0.05 ns (fast) of release 1.4's 1.880 and 0.804 ns | 1.897 and 0.793 ns by the ECO stage's measure; no models of its own | 1.859 and 0.791 ns (`make eco1-checks`) | 1.848 and 0.789 ns | 1.876 and 0.811 ns |
 | Throughput | 4,096 cycles per view | 4,096 | 4,096 | 4,096, so 30,518 views/s at 125 MHz | 4,096 |
 | Latency, last word in to first sample out | fixed, at most 19 cycles | 16 in every run, spread 0 | 16, spread 0 | 16, spread 0 | 16, spread 0 |
 | Size | about 31,000 cells | 28,296 synthesized with buffers, 27,105 by the size check (LANES = 4) | 28,370 and 27,162 | 28,502 and 27,308 | 28,462 and 27,249 |
 | Outline | 1.6:1 at 54% start utilization, fixed at RTL freeze | die 1,941.60 x 1,213.38 um, core 1,881.12 x 1,175.58 um, 1.6002:1, 53.84% | the same, and the same LEF pins and obstructions as the base's abstract (`make eco1-checks`) | the same, and the same LEF pins and obstructions as the ECO level's (`make g125-checks`) | the same, and the same LEF pins and obstructions (`make lp-checks`) |
-| Cell area, utilization | | 562,560 um2, 61.02% | 565,146 um2, 61.13% | 575,341 um2, 61.59% | 565,031 um2, 61.13% |
+| Cell area, utilization | | 562,571 um2, 61.02% | 565,146 um2, 61.13% | 575,341 um2, 61.59% | 565,060 um2, 61.13% |
 | Spare cells | (release 1.2) about 1 to 2% of the cell area | 27 clusters, 810 cells, 8,426 um2 (1.5%), all unused | the same 27 clusters, placed by the same script, all unused | the same; reach about 337 um per long net at 8.0 ns | the same |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 |
-| Static IR drop | 36 mV (3%) per rail | 1.16 mV worst rail, at 29.71 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | 1.22 mV, at 30.53 mW | 0.97 mV, at 31.86 mW | 1.25 mV, at 24.95 mW |
+| Static IR drop | 36 mV (3%) per rail | 1.16 mV worst rail, at 29.71 mW (typical corner, fed over all 25 TopMetal1 pin shapes of each rail) | 1.22 mV, at 30.53 mW | 0.97 mV, at 31.86 mW | 1.24 mV, at 24.95 mW |
 | Power, sustained workload, typical corner | (release 1.4) at most 27.4 mW for the low-power level, 10% under the ECO level | 29.71 mW | 30.53 mW | 31.86 mW | 24.95 mW (sign-off's figure), 18% under the ECO level's |
 | DRC, LVS | no marker, no mismatch | both pass, DRC without the density rules (doc/integration.rst) | both pass; the hand-off GDS is this GDS | both pass | both pass |
-| Antennas | no violation | **one net over the limit** (`net8377` into `u_sram_a_odd`'s `A_DIN[31]`, ratio 212.12 against 200; Open items) | none | none | none |
+| Antennas | no violation | none; the route stage took three rounds of repair and the ECO stage one | none | none | none |
 | rtl and equivalence | every register shown equal | both pass; in rtl 361 of 11,058 compare points rest on 20,000 random cycles | both pass against the level's RTL; 361 points on random cycles | both pass; 364 points | both pass; 360 points |
 | Scan | full scan, eight chains | 3,083 flops in 8 chains of 385 and 386, shift simulated through every chain; the 27 spare flops are outside the chains | 3,085 flops in its own 8 chains, shift simulated through every chain | the same | the same |
 | Coverage | 90% of lines and branches | 100%, with the convex saturation excluded | 100% | 100% | 100% |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; each of the three survivors fails a proof (`make formal-bad`) | 29 of 30 and 18 of 20, the same survivors | 29 of 30 and 18 of 20, the same survivors | 30 of 30 and 19 of 20; survivor 107 is the row-15 test change that `read_rules` fails on |
 | Gate-level bench | every run on both netlists | passes | passes, on the patched bench with the extended `ring_offsets` | passes | passes |
 
-Every figure is route-18's (the base's, the ECO level's and the grade's
-equal route-17's, whose final DEF they share).
+Every figure is route-19's. The ECO level's and the grade's layouts are
+route-18's with other instance names and give the same figures; the
+low-power level has route-15's cells and places, with the wires of a few
+nets routed otherwise, and the base's differs from route-18's in four
+instances and in the wires of its extra antenna rounds.
+
+### Changes from release 1.6
+
+| Change | Why | Effect |
+|---|---|---|
+| The route and ECO stages repeat rounds of antenna diodes and routing while a net violates, up to four, and stop when one is left (`flow/route.tcl`, `flow/eco.tcl`, `require_no_antennas` in `flow/pnr_setup.tcl`) | after one round the ECO stage saved route-18's base with one net over the Metal3 limit, and sign-off failed it | every level's layout is free of antenna violations; the base's route stage took three rounds (runs/route-19.rst); `antenna_left` fails as it must |
+| The clock stage chooses its root buffers in a session of its own (`flow/tree_size.tcl`, `TREE_STAGE=cts`) and only puts them in | its measure read the constraints again and wrote timing models in the session that then repaired, which moved the low-power level's hold repair, its routes and its ECO | the low-power level's clock-stage database is route-15's byte for byte; setup +0.141 ns against +0.065 in route-18 |
+| `make signoff` finishes the base's ECO stage in the base's own process before it starts the ECO level's sign-off, and every layout stage and the GDS hold a lock on their stage in the level's folder (`Makefile`, `flow/pnr.mk`) | since `e7a8d51` the ECO level's process started the base's ECO stage itself while the base's process ran it | every stage ran once, in one process; `stage_lock` fails as it must |
+| `make lp-checks` holds the low-power level's margins (`make lp-margins`) | sign-off and `make loop-slack` hold 0 | route-18's +0.065 ns fails it; `lp_setup_margin` fails as it must |
 
 ### Changes from release 1.5
 
@@ -246,7 +259,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks (also `make ci`), in four lanes side by side: lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the early sign-off run, the floorplan and scan checks, the scan shift simulation, on the ECO level the patched model tests and bench, the proofs on its RTL, its synthesis and its early sign-off run, on the grade its bench, the proofs on its RTL, its synthesis and its early sign-off run at 8.0 ns, and the same four on the low-power level |
+| `bash .ci/run` | the landing checks (also `make ci`), in four lanes side by side: lock, model tests, four-state reset simulation, bench with coverage and mutants, the proofs, synthesis, flow through placement, the stage lock on a held lock, the early sign-off run, the floorplan and scan checks, the scan shift simulation, on the ECO level the patched model tests and bench, the proofs on its RTL, its synthesis and its early sign-off run, on the grade its bench, the proofs on its RTL, its synthesis and its early sign-off run at 8.0 ns, and the same four on the low-power level |
 | `make synth` | Yosys synthesis to `build/synth/kaweah_rbn.v` |
 | `make place` | floorplan, scan replacement, power grid, spare cells, placement, scan stitching |
 | `make cts route eco gds` | clock tree with its root buffers, routing, the timing ECO stage on an extraction of the routed database (the root buffers sized to the insertion delay's reference first, `flow/tree_size.tcl`), and the GDS of that stage's database, the base level's final one |
@@ -255,24 +268,24 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `make eco1-src eco1-model-test` | the ECO level's sources: `eco/padding.patch` and `eco/ring_prefetch.patch` applied to a copy in `build/eco1/src`, and the patched model's unit tests |
 | `make eco1-bench eco1-formal` | the patched bench through `signoff --only design,bench` on `signoff/kaweah_rbn_eco1.toml`, and the proofs on the patched RTL |
 | `make eco1-synth eco1-layout` | the ECO level's synthesis and its layout by the base's stages in `build/eco1/pnr` |
-| `make signoff` | everything from a clean checkout: the base, the ECO level, the grade and the low-power level laid out to GDS side by side, each followed by its `signoff run` (the ECO level, the grade and the low-power level with their views written meanwhile); then the project's own checks on all four levels and the hand-off manifest |
+| `make signoff` | everything from a clean checkout: the base, the ECO level, the grade and the low-power level laid out to GDS side by side, each followed by its `signoff run` (the ECO level, the grade and the low-power level with their views written meanwhile, the ECO level's once the base's final database is written); then the project's own checks on all four levels and the hand-off manifest |
 | `make eco1-checks eco1-checks-bad` | the own checks on the ECO level: four-state reset and the proofs on the patched RTL, scan shift, outline and floorplan on its database, loop slack, its LEF against an abstract of the base's database (`make base-lef`) and its models' clock insertion against the reference (`scripts/check_lef_dropin.py`), and the path classes; and the extended `ring_offsets` case on the level's sources with the frozen `rbn_ring.sv`, the LEF check on a moved pin and the insertion check on a late model, each of which must fail |
 | `make loop-slack` | the row-position loop's slack at each macro on sign-off's database |
 | `make bench` | the bench through `signoff --only design,bench` |
 | `make model-test` | the reference model's unit tests |
 | `make formal` | the proofs in `formal/` (SymbiYosys), each in `build/formal/NAME`; an undecided proof fails |
 | `make formal-bad` | each proof on a copy of the RTL or of a model that is changed to break it |
-| `make own-checks own-checks-bad` | the own checks, and each check on its bad input (the proofs included) |
+| `make own-checks own-checks-bad` | the own checks, and each check on its bad input (the proofs included), among them the routing stages' antenna check on the base's final database with one net over a lowered limit, and a layout stage started while another process holds its lock (`make stage-lock-bad`) |
 | `make g125-src g125-bench g125-synth g125-layout` | the grade's sources (the frozen RTL with `eco/padding.patch`, `eco/ring_prefetch.patch` and `grade/weight_select.patch`), its bench, its synthesis, and its layout by the base's stages in `build/g125/pnr` with the SDC written at 8.0 ns (`make g125-sdc`) |
 | `make g125-signoff` | the grade's layout, `signoff run` on it and its views in `build/g125/pnr/views` |
 | `make g125-checks g125-checks-bad` | the own checks on the grade: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack at 8.0 ns, its LEF against the ECO level's and its models' clock insertion against the reference (`scripts/check_lef_dropin.py`), and the path classes; and the drop-in check on a moved pin, a grown outline and a model late at the fast corner |
-| `make path-classes` | worst slack by path class on a signed-off level (`scripts/path_classes.tcl`) |
+| `make path-classes` | worst slack by path class on a signed-off level (`scripts/path_classes.tcl`); `CLASS_CORNER=fast` gives hold on sign-off's fast extraction, and `CLASS_MARGIN` fails a class below that slack |
 | `make g125-figures` | the grade's pin, clock and port timing tables for doc/integration.rst |
 | `make manifest manifest-bad` | `build/manifest.txt`: SHA-256 of each level's hand-off views (GDS, LEF, Liberty slow and fast, both netlists, SPEF slow and fast, SDC of both modes), each handed-off GDS held to the sum that sign-off recorded for the GDS it judged (`scripts/handoff_manifest.py`); and the same on the ECO level's views with the base's GDS, which must fail |
 | `make release` | `signoff run --release` on all four levels side by side at four jobs each, in `build/signoff-release`, then the manifest with those reports too |
 | `make lp-src lp-bench lp-formal lp-synth lp-layout` | the low-power level's sources (the frozen RTL and `formal/` with `eco/padding.patch`, `eco/ring_prefetch.patch` and `lp/low_power.patch`), its bench, the proofs on its RTL with `lane_gates`, its synthesis, and its layout by the base's stages in `build/lp/pnr` |
 | `make lp-signoff` | the low-power level's layout, `signoff run` on it and its views in `build/lp/pnr/views` |
-| `make lp-checks lp-checks-bad` | the own checks on the low-power level: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, loop slack, its LEF against the ECO level's and its models' clock insertion against the reference, the path classes and the power breakdown; and the drop-in check on a moved pin and on an early model, `lane_gates` on three gates held open, and the power breakdown without the workload's length and on the base's netlist |
+| `make lp-checks lp-checks-bad` | the own checks on the low-power level: four-state reset and the proofs on its RTL, scan shift, outline, floorplan, its margins (`make lp-margins`: +0.10 ns of setup on every path class, +0.30 ns on the loop at each macro, +0.03 ns of hold at the fast corner in both modes), its LEF against the ECO level's and its models' clock insertion against the reference, and the power breakdown; and the margin check with the period shortened to leave +0.05 ns, the drop-in check on a moved pin and on an early model, `lane_gates` on three gates held open, and the power breakdown without the workload's length and on the base's netlist |
 | `make lp-power POWER_OUT=build/signoff/NAME` | power by unit, clock domain, register group and macro access from a sign-off run's power folder (`scripts/power_breakdown.py`) |
 
 `build/` holds every result and can be a link to a cache folder.
@@ -297,17 +310,19 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Open items
 
-- The base `kaweah_rbn` fails sign-off's antenna check in route-18: one net,
-  `net8377` into `u_view_buffer.u_sram_a_odd`'s `A_DIN[31]`, has a
-  cumulative Metal3 ratio of 212.12 against 200 (`kaweah_rbn:antenna` in
-  `signoff/pending`). The base's layout is new in this release (the tree
-  change moved its placement of the clock buffers and so its routing). The
-  flow's ECO stage saw the violation too (`ANT-0002 Found 1 net
-  violations` after its one round of antenna repair) and ended without
-  another round or a failure. The three handed-off levels have no antenna
-  violation. The base is not handed off, but it is not signed off in this
-  release. The next step is a second round of repair in the ECO stage while
-  violations remain, and a stage that fails when any is left.
+- The routing stages stop after four rounds of antenna repair with a
+  violation left; no round in route-19 came near that bound (the base's
+  route stage took three), but a layout that needs more would stop the
+  build rather than reach sign-off. The stage lock is a `flock` on a file
+  in the level's `logs/`, which holds only between processes on one
+  machine.
+- The low-power level's setup slack rests on choices of its repair that
+  small upstream changes move: in route-18 a change of the clock stage's
+  session state moved 27 hold buffers, and the ECO stage then left one
+  fanout buffer a size smaller, which cost 0.076 ns (runs/route-19.rst).
+  `make lp-margins` now fails such a fall, but the timing ECO still aims at
+  its 0.2 ns repair margin on the flow's extraction, not at the level's
+  +0.10 ns at sign-off.
 - The insertion delay is held to the reference by buffers at the tree's
   root, which the clock stage puts in on placement estimates aimed 0.10 ns
   (slow) and 0.04 ns (fast) above the reference, and the ECO stage sizes on
@@ -322,12 +337,12 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   reference as the tree builder makes it, with nothing to size.
 - The base `kaweah_rbn` keeps the frozen RTL, so it keeps the ring defect
   that ECO 2 mends. It is not handed off.
-- The timing ECO's setup repair swapped pins on 14 cells at the low-power
-  level in route-18 (16 in route-15) although it is run with the sizing
+- The timing ECO's setup repair swapped pins on 16 cells at the low-power
+  level in route-19 (16 in route-15, 14 in route-18) although it is run with the sizing
   move alone; the ECO level, the grade and the base show no swap. The swaps
   are in the signed-off database.
-- `SLOW_SLEW` is set at the low-power level only, and `LOOP_MARGIN` too;
-  `make loop-slack` holds the loop to 0 ns, not to the level's margin. The
+- `SLOW_SLEW` is set at the low-power level only, and `LOOP_MARGIN` too.
+  `make loop-slack` holds the other levels' loops to 0 ns. The
   level's gate table and `lane_gates` hold for `LANES` = 4 only.
 - `flow/lp.mk`, `flow/grade.mk` and `eco/eco1.mk` repeat the shape of one
   another's recipes (source copy, bench, layout, sign-off and checks of a
@@ -340,7 +355,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   level's 30.44 mW was; the true draw is about 6.4 mW higher at each level.
 - Mutant survivors. The mutant check runs only the bench, and the bench
   sees only the ports (the design check fails a bench that reaches inside the
-  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's to route-18's, at the base, the ECO level and the grade). The low-power level's draw (lp-2, route-14, route-15 and route-18) leaves one, 107, the same change to column A's row-15 test as 109. Each breaks the
+  design), so signoff still counts three survivors (numbered 7, 94 and 109 in route-4's draw and 8, 94 and 108 in route-7's to route-19's, at the base, the ECO level and the grade). The low-power level's draw (lp-2, route-14, route-15, route-18 and route-19) leaves one, 107, the same change to column A's row-15 test as 109. Each breaks the
   specification's gate or read table, and a proof in `formal/` fails on it
   (`make formal-bad`).
 
@@ -366,7 +381,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   fill is the chip's. After a trial fill by the kit's procedures, Activ and
   every signal layer stay under the kit's 35% global minimum, and the
   lowest windows of Metal2 and Metal4 are 22.6% and 24.7% against 25% (run
-  route-18; doc/integration.rst, GDS and fill).
+  route-19; doc/integration.rst, GDS and fill).
 - The kit ships the SRAMs' fast view at -55 C only; it stands in for the
   fast corner at -40 C.
 - IR drop is measured with every TopMetal1 supply pin as a source, not with
@@ -374,10 +389,10 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 - The scan chains have no lockup latches and ignore clock-gate domains; the
   shift simulation runs on the routed netlist with an ideal clock.
 - Setup margin is thinnest at the low-power level: the ring's `RING_B`
-  sums (`u_ingress.in_data[47]` to `u_ring.offset_end[24]`) have +0.065 ns
-  there, against +0.141 ns in route-15. The grade's worst path is the
+  sums (`u_ingress.in_data[41]` to `u_ring.offset_end[24]`) have +0.141 ns
+  there, 0.041 ns above the level's margin. The grade's worst path is the
   wedge's channel product (+0.165 ns), its loop at `u_sram_a_even` has
-  +0.174 ns, the base's worst path is a channel product too (+0.201 ns)
+  +0.174 ns, the base's worst path is a channel product too (+0.211 ns)
   and the ECO level's a lane's (+0.210 ns). Hold has +0.030 to +0.039 ns
   at the fast corner. The
   timing ECO sizes (and swaps pins, above), since new buffers promised more
@@ -403,7 +418,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
 - At 8.0 ns the loop, the reads, the wedge's products and the plane
   sequencer have no 2 ns to spare, so an ECO through the spares on those
   paths must be judged on its own timing, not on the reach.
-- The hand-off manifest (`make manifest`, runs/manifest-1.5.txt) holds
+- The hand-off manifest (`make manifest`, runs/manifest-1.7.txt) holds
   each handed-off GDS to the SHA-256 that sign-off recorded for the GDS it
   judged. It shows identity of the files, not what the chip's own streaming
   or fill will do with them, and the base level has no views of its own.
