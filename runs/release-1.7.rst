@@ -11,7 +11,7 @@ own, ``make signoff`` runs no layout stage in two processes, and ``make
 lp-checks`` holds the low-power level's margins. RTL, constraints and the
 tree settings are release 1.6's.
 
-* Release commit: @REL17@, which adds this record. Its flow is that of
+* Release commit: `44bad83`, which adds this record. Its flow is that of
   ``858e358``, the commit of run route-19; the commits after it change
   only the records and documents.
 * Run: route-19 (runs/route-19.rst), ``make signoff`` of ``858e358`` in a

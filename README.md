@@ -55,7 +55,7 @@ Engineering change 2).
 | 1.4 | `b5f5430` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz, `kaweah_rbn_lp` at 120 MHz and 25.26 mW | route-14 (runs/route-14.rst, runs/release-1.4.rst) |
 | 1.5 | `4940b9b` | `kaweah_rbn_eco1` at 120 MHz, `kaweah_rbn_125mhz` at 125 MHz, `kaweah_rbn_lp` at 120 MHz and 24.95 mW, each with ECO 2 | route-15 (runs/route-15.rst, runs/release-1.5.rst) |
 | 1.6 | `0027cd0` | the same three levels, each with its clock insertion delay at release 1.4's | route-18 (runs/route-18.rst, runs/release-1.6.rst) |
-| 1.7 | @REL17@ | the same three levels, from one rebuild that signs off all four | route-19 (runs/route-19.rst, runs/release-1.7.rst) |
+| 1.7 | `44bad83` | the same three levels, from one rebuild that signs off all four | route-19 (runs/route-19.rst, runs/release-1.7.rst) |
 
 In release 1.7 one rebuild signs off all four levels and passes every own
 check. Its flow stops a routing stage that would save an antenna
