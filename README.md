@@ -335,6 +335,13 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit under `$PDK_ROOT`.
   low-power level at 200 um, runs/route-17.rst). The low-power level keeps
   100 um between clock buffers and has no root buffer; its tree meets the
   reference as the tree builder makes it, with nothing to size.
+  `flow/tree_size.tcl` takes its measure with both corners loaded in one
+  session, where a timing model at the fast corner can take slow-corner
+  delays. On route-19's routed base database and its extraction, sessions
+  with one corner loaded gave the ECO stage's figures (1.841 ns slow,
+  0.778 ns fast, before sizing); no other database was compared. The
+  measure only aims the root buffers: the insertion checks judge the
+  hand-off models, which `flow/views.tcl` writes one corner a session.
 - The base `kaweah_rbn` keeps the frozen RTL, so it keeps the ring defect
   that ECO 2 mends. It is not handed off.
 - The timing ECO's setup repair swapped pins on 16 cells at the low-power
